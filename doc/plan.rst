@@ -242,14 +242,32 @@ The clipper has four stages:
    A trapezoid of more than four bands stays here one more cycle for each
    further four.
 2. For lane ``k``, band ``first + 4·g + k`` in group ``g``: the band's bottom
-   and top, and the piece's bottom and top y.
+   and top, and the piece's bottom and top y. Each lane is worked out by the
+   bank that its band lands on (``band mod 4``), so the lanes leave this
+   stage in bank order.
 3. The 45-degree x of both sides at the piece's bottom and top, the piece's
    box test against the window, and the rasterizer word.
-4. The pieces, rotated so that each sits on the port of its bank
-   (``band mod 4``), in the lane output registers.
+4. The pieces, in the output registers of their banks.
 
 The four pieces of one cycle always land in four different banks. The end
 marker follows the window's last pieces down the stages.
+
+The clipper keeps its own copies of the window parameters and derives from
+them, in register steps, the offset of the window's top row
+(``ye - y0 - 1``), the band that holds it, the offset of that band's top
+edge, the steps of one to four bands and the masks of the 11-bit fields.
+They settle four cycles after the command is accepted, long before the
+window's first trapezoid, which needs a leaf record and a trapezoid word read
+over AXI. A trapezoid's last row lies in the window's top band or below when
+its offset is below that band's top edge.
+
+Stage 1 holds the bottom of the group's first band less the trapezoid's
+bottom, so each rise of stage 2 is a sum with a band step and needs no
+shifter. Each bank's lane, and whether it takes the trapezoid's first piece,
+are registered with stage 1, together with a copy of the number of bands
+left. Whether stage 1 holds in the next cycle is also decided a cycle ahead.
+It is kept in one flop for ``trap_ready`` and in seven copies for the held
+registers.
 
 Buckets
 -------
@@ -261,6 +279,19 @@ next free chunk, are read and updated in one cycle, and the port-A write
 ``{window half, chunk[3:0], entry[2:0]}``, where the half is the window's
 parity. The chunk tables (head chunk and piece count of every band, and the
 next-chunk pointer of every chunk) are held in flops for both halves.
+
+The allocation decides from flops that hold, for each band of the filling
+window, the low three bits of its count and whether it has a piece yet. The
+full counts are only read to write them back incremented. The bank register
+holds the piece's band as a one-hot choice among the bank's bands. A
+next-chunk pointer is written one cycle after its allocation, from
+registers. The merger follows a pointer no earlier than seven reads into the
+drain, so it never sees the late write.
+
+The half flags would each drive several hundred table multiplexers, so the
+bucket keeps copies of them: one fill half flag for each band, and a drain
+half flag for each band and for each bank. The copies of ``drain_half`` turn
+over with ``drain_done``, as the merger's flag does.
 
 The end marker reaching the bank registers completes the window's fill. One
 cycle later, when the marker enters the port-A write stage and every write of
@@ -290,14 +321,39 @@ held, in a two-entry skid register beside it. The capture flops never see
 The band end, window end and empty flags are worked out when the read is
 issued and travel with it.
 
+The plan holds the head chunk and piece count of the next band with pieces
+in registers that are filled a cycle ahead, so the step from one band to the
+next is a choice between registers. A chunk is left at entry 7, at least
+seven reads after it was entered, so its next-chunk pointer is looked up
+over three register steps. The bank of each read is kept one-hot, in one
+copy for each byte of the data, to select among the DOUT capture flops.
+
+Apart from buffers, ``rast_ready`` reaches ``B_REN`` through one gate and
+the output register through one gate and the enable multiplexer. ``B_REN`` of
+each bank is one ``sg13g2_a21o_2``, whose other inputs come from flops. A
+``sg13g2_buf_16`` takes the pin and drives the read enables,
+``window_done`` and three ``sg13g2_buf_8`` for the rest of the merger. The
+output register is loaded in groups of six bits, and each group has its own
+copy of the valid flag and one ``sg13g2_nor2b_2`` that holds it, so a
+buffered ``rast_ready`` meets one gate and a load of seven. The queue's next
+state is formed with and without a read issued, and ``rast_ready`` chooses
+last. The push of a planned read, which depends on ``half_full``, reaches the
+plan registers through a tree of kit buffers, one for each group of about ten
+registers. These kit cells are instantiated in the merger because synthesis
+would otherwise fold ``rast_ready`` and the push into deeper logic, and
+placement would leave their fanout to chains of small buffers.
+
 Register ring
 -------------
 
 The ring node is in the ``ring_clk`` domain. It decodes runs, passes beats on,
 and holds the request, address and write data of the access in flight. The
-request crosses to the core through ``hx_sync``; the core executes the access,
-holds the read data and the error bit, and raises the acknowledge, which
-crosses back through ``hx_sync``.
+request crosses to the core through ``hx_sync``. In the cycle in which the core
+sees the request, it copies the address, write flag and write data into core
+registers, and in the next cycle it executes the access from them. The
+crossing thus ends on plain registers, and the register decode starts from
+core flops. The core then holds the read data and the error bit, and raises
+the acknowledge, which crosses back through ``hx_sync``.
 
 The request, address and write data registers have no reset. The request is
 cleared when the node is in reset and the core is not ready, and otherwise
@@ -487,7 +543,8 @@ clipper, so the clipper never sees them change under a window.
      - 1
      - merge
      - bucket
-     - the drained window's end transfer has been sent
+     - the drained window's end transfer has been sent, and ``drain_half``
+       turns over at the end of this cycle
    * - ``window_done``, ``window_error``
      - 1, 5
      - merge

@@ -2,9 +2,10 @@ read_db $::env(BUILD)/4_grt.odb
 set images $::env(BUILD)/images
 file mkdir $images
 
-# macros over coarse heat maps; single cells at this scale only add noise
-# and size to the picture. Congestion is drawn from 95% usage up, which
-# keeps the hot spots and the file small.
+# coarse heat maps without single cells, which at this scale only add noise
+# and size to the picture. Congestion is drawn from 95% usage up and without
+# the macros' hatching, which keeps the hot spots and the file small; the
+# macros show as full, since they leave no capacity below Metal5.
 gui::set_heatmap Placement GridX 40
 gui::set_heatmap Placement GridY 40
 gui::set_heatmap Placement ShowLegend 1
@@ -22,4 +23,5 @@ foreach {control visible} {
   lappend view -display_option [list $control $visible]
 }
 save_image -width 800 {*}$view -display_option {{Heat Maps/Placement Density} true} $images/placement.png
-save_image -width 800 {*}$view -display_option {{Heat Maps/Routing Congestion} true} $images/congestion.png
+save_image -width 800 {*}$view -display_option {{Instances/Macro} false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $images/congestion.png

@@ -26,8 +26,8 @@ module hx_bucket
 
   // bank registers
 
-  logic [BANKS-1:0] channel_valid;
-  logic [4:0]       channel_band [BANKS];
+  logic [BANKS-1:0]      channel_valid;
+  logic [BANK_BANDS-1:0] channel_group [BANKS];
   logic [63:0]      channel_data [BANKS];
   logic             channel_end;
   logic [4:0]       channel_error;
@@ -44,7 +44,7 @@ module hx_bucket
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      channel_band[bank] <= piece_band[5*bank +: 5];
+      channel_group[bank] <= BANK_BANDS'(1) << piece_band[5*bank + 2 +: 3];
       channel_data[bank] <= piece_data[64*bank +: 64];
     end
     channel_error <= piece_error;
@@ -52,10 +52,16 @@ module hx_bucket
 
   // chunk tables, both halves
 
-  logic       fill_half;
-  logic [7:0] band_count [2][BANDS];
+  logic             fill_half;
+  logic [BANDS-1:0] band_half;
+  logic [BANDS-1:0] drain_band_half;
+  logic [BANDS-1:0] drain_head_half;
+  logic [BANKS-1:0] drain_bank_half;
+  logic [7:0]       band_count [2][BANDS];
   logic [3:0] band_head [2][BANDS];
   logic [3:0] band_tail [BANDS];
+  logic [2:0] band_entry [BANDS];
+  logic       band_open [BANDS];
   logic [3:0] chunk_next [2][BANKS][CHUNKS];
   logic [4:0] free_chunk [BANKS];
   logic       overflow;
@@ -70,21 +76,41 @@ module hx_bucket
   logic [3:0]       tail [BANKS];
   logic [3:0]       chunk [BANKS];
 
+  // band_entry and band_open hold the low bits of each band's count in the
+  // filling window and whether the band has a piece yet, so that the
+  // allocation decides from flops. the full counts are only read to write
+  // them back incremented.
+  logic [2:0] entry [BANKS];
+  logic       open [BANKS];
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_allocate
-    logic need_chunk;
+    logic       need_chunk;
+    logic [2:0] count_group;
+
+    // the band group again, for the count multiplexer
+    (* keep *)
+    always_ff @(posedge clk) begin
+      count_group <= piece_band[5*bank + 2 +: 3];
+    end
 
     always_comb begin
       count[bank] = 8'd0;
       tail[bank] = 4'd0;
-      for (int band = bank; band < BANDS; band += BANKS) begin
-        if (channel_band[bank][4:2] == 3'(band / BANKS)) begin
-          count[bank] = band_count[fill_half][band];
-          tail[bank] = band_tail[band];
+      entry[bank] = 3'd0;
+      open[bank] = 1'b0;
+      for (int group = 0; group < BANK_BANDS; group++) begin
+        if (count_group == 3'(group)) begin
+          count[bank] |= band_count[band_half[BANKS*group + bank]][BANKS*group + bank];
+        end
+        if (channel_group[bank][group]) begin
+          tail[bank] |= band_tail[BANKS*group + bank];
+          entry[bank] |= band_entry[BANKS*group + bank];
+          open[bank] |= band_open[BANKS*group + bank];
         end
       end
     end
 
-    assign need_chunk = count[bank][2:0] == 3'd0;
+    assign need_chunk = entry[bank] == 3'd0;
     assign write[bank] = channel_valid[bank] && (!need_chunk || !free_chunk[bank][4]);
     assign drop[bank] = channel_valid[bank] && need_chunk && free_chunk[bank][4];
     assign new_chunk[bank] = write[bank] && need_chunk;
@@ -92,7 +118,7 @@ module hx_bucket
   end
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band_write
-    assign band_write[band] = write[band % BANKS] && (channel_band[band % BANKS][4:2] == 3'(band / BANKS));
+    assign band_write[band] = write[band % BANKS] && channel_group[band % BANKS][band / BANKS];
   end
 
   // table updates
@@ -107,6 +133,10 @@ module hx_bucket
       for (int bank = 0; bank < BANKS; bank++) begin
         free_chunk[bank] <= 5'd0;
       end
+      for (int band = 0; band < BANDS; band++) begin
+        band_entry[band] <= 3'd0;
+        band_open[band] <= 1'b0;
+      end
     end else begin
       if (drain_done) begin
         for (int band = 0; band < BANDS; band++) begin
@@ -115,7 +145,14 @@ module hx_bucket
       end
       for (int band = 0; band < BANDS; band++) begin
         if (band_write[band]) begin
-          band_count[fill_half][band] <= count[band % BANKS] + 8'd1;
+          band_count[band_half[band]][band] <= count[band % BANKS] + 8'd1;
+        end
+        if (channel_end) begin
+          band_entry[band] <= 3'd0;
+          band_open[band] <= 1'b0;
+        end else if (band_write[band]) begin
+          band_entry[band] <= band_entry[band] + 3'd1;
+          band_open[band] <= 1'b1;
         end
       end
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -128,19 +165,57 @@ module hx_bucket
     end
   end
 
-  // chunk pointers have no reset because each is written before it is read
+  // chunk pointers have no reset because each is written before it is read.
+  // a band takes a new chunk when its piece finds the newest one full and a
+  // chunk is free. tail and head are written straight from the bank
+  // registers.
+  logic [BANDS-1:0] band_chunk;
+  logic [BANDS-1:0] band_first;
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_band_chunk
+    assign band_chunk[band] = channel_valid[band % BANKS] && channel_group[band % BANKS][band / BANKS]
+                           && band_entry[band] == 3'd0 && !free_chunk[band % BANKS][4];
+    assign band_first[band] = band_chunk[band] && !band_open[band];
+  end
+
   always_ff @(posedge clk) begin
     for (int band = 0; band < BANDS; band++) begin
-      if (band_write[band] && new_chunk[band % BANKS]) begin
+      if (band_chunk[band]) begin
         band_tail[band] <= free_chunk[band % BANKS][3:0];
-        if (count[band % BANKS] == 8'd0) begin
-          band_head[fill_half][band] <= free_chunk[band % BANKS][3:0];
-        end
+      end
+      if (band_first[band]) begin
+        band_head[band_half[band]][band] <= free_chunk[band % BANKS][3:0];
       end
     end
+  end
+
+  // next-chunk pointers are written a cycle after the allocation, from
+  // registers. the merger follows a pointer no earlier than seven reads into
+  // the drain, so the late write is never seen.
+  logic [BANKS-1:0] link_valid;
+  logic [BANKS-1:0] link_half;
+  logic [3:0]       link_chunk [BANKS];
+  logic [3:0]       link_next [BANKS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        link_valid[bank] <= new_chunk[bank] && open[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (new_chunk[bank] && count[bank] != 8'd0) begin
-        chunk_next[fill_half][bank][tail[bank]] <= free_chunk[bank][3:0];
+      if (new_chunk[bank]) begin
+        link_half[bank] <= fill_half;
+        link_chunk[bank] <= tail[bank];
+        link_next[bank] <= free_chunk[bank][3:0];
+      end
+      if (link_valid[bank]) begin
+        chunk_next[link_half[bank]][bank][link_chunk[bank]] <= link_next[bank];
       end
     end
   end
@@ -161,7 +236,7 @@ module hx_bucket
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_a_address[8*bank +: 8] <= {fill_half, chunk[bank], count[bank][2:0]};
+      bank_a_address[8*bank +: 8] <= {fill_half, chunk[bank], entry[bank]};
       bank_a_write_data[64*bank +: 64] <= channel_data[bank];
     end
   end
@@ -180,6 +255,28 @@ module hx_bucket
     if (channel_end) begin
       half_full_next[fill_half] = 1'b1;
       fill_half_next = !fill_half;
+    end
+  end
+
+  // copies of the half flags for the table multiplexers, each with a small
+  // load. the merger's drain_half turns over at the same edges, with
+  // drain_done.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_half <= '0;
+      drain_band_half <= '0;
+      drain_head_half <= '0;
+      drain_bank_half <= '0;
+    end else begin
+      if (channel_end) begin
+        band_half <= ~band_half;
+      end
+      if (drain_done) begin
+        drain_band_half <= ~drain_band_half;
+        drain_head_half <= ~drain_head_half;
+        drain_bank_half <= ~drain_bank_half;
+      end
     end
   end
 
@@ -214,13 +311,13 @@ module hx_bucket
   // drained half to the merger
 
   for (genvar band = 0; band < BANDS; band++) begin : g_drain_band
-    assign drain_count[8*band +: 8] = band_count[drain_half][band];
-    assign drain_head[4*band +: 4] = band_head[drain_half][band];
+    assign drain_count[8*band +: 8] = band_count[drain_band_half[band]][band];
+    assign drain_head[4*band +: 4] = band_head[drain_head_half[band]][band];
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_drain_bank
     for (genvar index = 0; index < CHUNKS; index++) begin : g_chunk
-      assign drain_next[4*(CHUNKS*bank + index) +: 4] = chunk_next[drain_half][bank][index];
+      assign drain_next[4*(CHUNKS*bank + index) +: 4] = chunk_next[drain_bank_half[bank]][bank][index];
     end
   end
 

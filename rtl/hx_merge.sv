@@ -33,65 +33,117 @@ module hx_merge
     RELEASE
   } state_t;
 
-  function automatic logic [4:0] lowest_band(input logic [BANDS-1:0] bands);
-    lowest_band = 5'd0;
-    for (int band = BANDS - 1; band >= 0; band--) begin
-      if (bands[band]) begin
-        lowest_band = 5'(band);
-      end
+  // band selection, one-hot
+  function automatic logic [BANDS-1:0] lowest_band(input logic [BANDS-1:0] bands);
+    lowest_band = bands & ~(bands - 1'b1);
+  endfunction
+
+  function automatic logic [4:0] band_index(input logic [BANDS-1:0] select);
+    band_index = 5'd0;
+    for (int band = 0; band < BANDS; band++) begin
+      band_index |= select[band] ? 5'(band) : 5'd0;
     end
   endfunction
+
+  function automatic logic [7:0] band_count(input logic [BANDS-1:0] select,
+                                            input logic [BANDS*8-1:0] counts);
+    band_count = 8'd0;
+    for (int band = 0; band < BANDS; band++) begin
+      band_count |= select[band] ? counts[8*band +: 8] : 8'd0;
+    end
+  endfunction
+
+  // second lowest band, where the count of set bands first reaches two,
+  // from a parallel prefix
+  function automatic logic [BANDS-1:0] second_band(input logic [BANDS-1:0] bands);
+    logic [BANDS-1:0] one;
+    logic [BANDS-1:0] two;
+    logic [BANDS-1:0] one_next;
+    logic [BANDS-1:0] two_next;
+    one = bands;
+    two = '0;
+    for (int span = 1; span < BANDS; span *= 2) begin
+      one_next = one;
+      two_next = two;
+      for (int band = span; band < BANDS; band++) begin
+        one_next[band] = one[band] || one[band - span];
+        two_next[band] = two[band] || two[band - span] || (one[band] && one[band - span]);
+      end
+      one = one_next;
+      two = two_next;
+    end
+    second_band = bands & two & ~{two[BANDS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [3:0] band_head(input logic [BANDS-1:0] select,
+                                           input logic [BANDS*4-1:0] heads);
+    band_head = 4'd0;
+    for (int band = 0; band < BANDS; band++) begin
+      band_head |= select[band] ? heads[4*band +: 4] : 4'd0;
+    end
+  endfunction
+
+  // rast_ready
+  // rast_ready arrives late and loads many flops, so it is buffered here
+  // with kit cells: one strong buffer for the read enables, window_done and
+  // three more buffers, which feed the output and issue logic.
+
+  logic       ready_pin;
+  logic [2:0] ready;
+
+  sg13g2_buf_16 u_ready (
+    .A(rast_ready),
+    .X(ready_pin)
+  );
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_ready
+    sg13g2_buf_8 u_buffer (
+      .A(ready_pin),
+      .X(ready[copy])
+    );
+  end
 
   // read plan ahead of rast_ready
 
   state_t           state;
   logic             loaded;
+  logic             read_half;
+  logic             address_half;
   logic [4:0]       plan_band;
   logic [3:0]       plan_chunk;
   logic [2:0]       plan_entry;
   logic [7:0]       plan_left;
   logic [BANDS-1:0] plan_rest;
   logic             plan_empty;
+  logic [4:0]       next_band;
+  logic [3:0]       next_head;
+  logic [7:0]       next_left;
+  logic             plan_last;
+  logic             next_last;
+  logic [1:0]       follow_bank;
+  logic [3:0]       follow_pointer [BANKS];
+  logic [3:0]       follow_chunk;
 
   logic [BANDS-1:0] occupied;
-  logic [4:0]       start_band;
+  logic [BANDS-1:0] single;
+  logic [BANDS-1:0] first_select;
+  logic [BANDS-1:0] second_select;
+  logic [BANDS-1:0] rest_select;
 
   for (genvar band = 0; band < BANDS; band++) begin : g_occupied
     assign occupied[band] = drain_count[8*band +: 8] != 8'd0;
+    assign single[band] = drain_count[8*band +: 8] == 8'd1;
   end
 
-  assign start_band = lowest_band(occupied);
+  assign first_select = lowest_band(occupied);
+  assign second_select = second_band(occupied);
+  assign rest_select = second_band(plan_rest);
 
-  logic             band_last;
-  logic             window_last;
-  logic [4:0]       next_band;
-  logic [3:0]       step_chunk;
-  logic [4:0]       advance_band;
-  logic [3:0]       advance_chunk;
-  logic [2:0]       advance_entry;
-  logic [7:0]       advance_left;
-  logic [BANDS-1:0] advance_rest;
+  logic band_last;
+  logic window_last;
 
-  assign band_last = plan_left == 8'd1;
+  assign band_last = plan_last;
   assign window_last = plan_empty || (band_last && plan_rest == '0);
-  assign next_band = lowest_band(plan_rest);
-  assign step_chunk = (plan_entry == 3'd7) ? drain_next[4*{plan_band[1:0], plan_chunk} +: 4] : plan_chunk;
-
-  always_comb begin
-    if (band_last) begin
-      advance_band = next_band;
-      advance_chunk = drain_head[4*next_band +: 4];
-      advance_entry = 3'd0;
-      advance_left = drain_count[8*next_band +: 8];
-      advance_rest = plan_rest & (plan_rest - 1'b1);
-    end else begin
-      advance_band = plan_band;
-      advance_chunk = step_chunk;
-      advance_entry = plan_entry + 3'd1;
-      advance_left = plan_left - 8'd1;
-      advance_rest = plan_rest;
-    end
-  end
 
   // read commands
 
@@ -116,14 +168,14 @@ module hx_merge
                      band_last,
                      window_last,
                      plan_empty,
-                     window_last ? half_error[5*drain_half +: 5] : 5'd0};
+                     window_last ? half_error[5*read_half +: 5] : 5'd0};
   assign plan_command = {plan_chunk, plan_entry, plan_tag};
 
   logic start;
   logic planning;
   logic push;
 
-  assign start = (state == IDLE) && loaded && half_full[drain_half];
+  assign start = (state == IDLE) && loaded && half_full[read_half];
   assign planning = start || (state == PLAN);
 
   // commands queue up to two deep to keep the plan independent of rast_ready
@@ -135,15 +187,30 @@ module hx_merge
   logic       head_valid;
   logic       issue;
   logic       room;
-  logic       stored;
-  logic       taken;
 
   assign push = planning && (queue_count != 2'd2);
   assign head = (queue_count != 2'd0) ? queue_command[queue_read] : plan_command;
   assign head_valid = (queue_count != 2'd0) || planning;
-  assign issue = head_valid && (rast_ready || room);
-  assign stored = push && !(issue && queue_count == 2'd0);
-  assign taken = issue && (queue_count != 2'd0);
+  assign issue = head_valid && (ready[2] || room);
+
+  // next queue state with and without a read issued, rast_ready picks last
+  typedef struct packed {
+    logic [1:0] count;
+    logic       read;
+    logic       write;
+  } queue_t;
+
+  queue_t queue_issued;
+  queue_t queue_held;
+  queue_t queue_ready;
+  queue_t queue_wait;
+
+  assign queue_issued = '{count: queue_count + 2'(push && queue_count != 2'd0) - 2'(queue_count != 2'd0),
+                          read: queue_read ^ (queue_count != 2'd0),
+                          write: queue_write ^ (push && queue_count != 2'd0)};
+  assign queue_held = '{count: queue_count + 2'(push), read: queue_read, write: queue_write ^ push};
+  assign queue_ready = head_valid ? queue_issued : queue_held;
+  assign queue_wait = (head_valid && room) ? queue_issued : queue_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,72 +218,157 @@ module hx_merge
       queue_read <= 1'b0;
       queue_write <= 1'b0;
     end else begin
-      queue_count <= queue_count + 2'(stored) - 2'(taken);
-      if (stored) begin
-        queue_write <= !queue_write;
-      end
-      if (taken) begin
-        queue_read <= !queue_read;
-      end
+      {queue_count, queue_read, queue_write} <= ready[2] ? queue_ready : queue_wait;
     end
   end
 
+  // the free entry takes the plan in every cycle, which keeps push off its
+  // enables. it only counts once stored.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (queue_count != 2'd2) begin
       queue_command[queue_write] <= plan_command;
     end
   end
 
   // port b
+  // each read enable is one kit gate, so that rast_ready passes a single
+  // gate to B_REN. a read issues with rast_ready, or without it while there
+  // is room.
+
+  logic [3:0] read_any;
+  logic [3:0] read_room;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_port_b
     assign bank_b_men[bank] = head_valid && !head.tag.empty && (head.tag.band[1:0] == 2'(bank));
-    assign bank_b_ren[bank] = bank_b_men[bank] && (rast_ready || room);
-    assign bank_b_address[8*bank +: 8] = {drain_half, head.chunk, head.entry};
+    assign read_any[bank] = bank_b_men[bank];
+    assign read_room[bank] = bank_b_men[bank] && room;
+    assign bank_b_address[8*bank +: 8] = {address_half, head.chunk, head.entry};
+
+    sg13g2_a21o_2 u_read_enable (
+      .A1(ready_pin),
+      .A2(read_any[bank]),
+      .B1(read_room[bank]),
+      .X(bank_b_ren[bank])
+    );
   end
 
   // plan state
 
+  logic finish_ready;
   logic finish;
 
-  assign finish = (state == FINISH) && rast_valid && rast_ready && rast_end;
+  assign finish_ready = (state == FINISH) && rast_valid && rast_end;
+  assign finish = finish_ready && ready[2];
+
+  // push loads some fifty plan flops and arrives late in the cycle, after
+  // half_full, so it is spread by kit buffers, one for each group of plan
+  // registers below
+  localparam int PUSHES = 5;
+
+  logic               push_root;
+  logic [PUSHES-1:0]  push_copy;
+
+  sg13g2_buf_8 u_push (
+    .A(push),
+    .X(push_root)
+  );
+
+  for (genvar copy = 0; copy < PUSHES; copy++) begin : g_push
+    sg13g2_buf_4 u_buffer (
+      .A(push_root),
+      .X(push_copy[copy])
+    );
+  end
+
+  // while idle the plan follows the tables of the half, which lets the first read issue in the cycle the half is full.
+  // plan_last and next_last hold plan_left == 1 and next_left == 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_band <= 5'd0;
+      plan_chunk <= 4'd0;
+    end else if (push_copy[0]) begin
+      if (band_last) begin
+        plan_band <= next_band;
+        plan_chunk <= next_head;
+      end else if (plan_entry == 3'd7) begin
+        plan_chunk <= follow_chunk;
+      end
+    end else if (state == IDLE) begin
+      plan_band <= band_index(first_select);
+      plan_chunk <= band_head(first_select, drain_head);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_entry <= 3'd0;
+      plan_left <= 8'd0;
+    end else if (push_copy[1]) begin
+      plan_entry <= band_last ? 3'd0 : plan_entry + 3'd1;
+      plan_left <= band_last ? next_left : plan_left - 8'd1;
+    end else if (state == IDLE) begin
+      plan_entry <= 3'd0;
+      plan_left <= band_count(first_select, drain_count);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_last <= 1'b0;
+      plan_rest <= '0;
+      plan_empty <= 1'b0;
+    end else if (push_copy[2]) begin
+      if (band_last) begin
+        plan_last <= next_last;
+        plan_rest <= plan_rest & ~lowest_band(plan_rest);
+      end else begin
+        plan_last <= plan_left == 8'd2;
+      end
+    end else if (state == IDLE) begin
+      plan_last <= (first_select & single) != '0;
+      plan_rest <= occupied & ~first_select;
+      plan_empty <= occupied == '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_band <= 5'd0;
+      next_head <= 4'd0;
+    end else if (push_copy[3]) begin
+      if (band_last) begin
+        next_band <= band_index(rest_select);
+        next_head <= band_head(rest_select, drain_head);
+      end
+    end else if (state == IDLE) begin
+      next_band <= band_index(second_select);
+      next_head <= band_head(second_select, drain_head);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_left <= 8'd0;
+      next_last <= 1'b0;
+    end else if (push_copy[4]) begin
+      if (band_last) begin
+        next_left <= band_count(rest_select, drain_count);
+        next_last <= (rest_select & single) != '0;
+      end
+    end else if (state == IDLE) begin
+      next_left <= band_count(second_select, drain_count);
+      next_last <= (second_select & single) != '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       loaded <= 1'b0;
-      drain_half <= 1'b0;
       drain_done <= 1'b0;
-      window_done <= 1'b0;
-      window_error <= 5'd0;
-      plan_band <= 5'd0;
-      plan_chunk <= 4'd0;
-      plan_entry <= 3'd0;
-      plan_left <= 8'd0;
-      plan_rest <= '0;
-      plan_empty <= 1'b0;
     end else begin
       loaded <= state == IDLE;
       drain_done <= finish;
-      window_done <= finish;
-      if (finish) begin
-        window_error <= rast_err;
-      end
-      // while idle the plan follows the tables of the half, which lets the first read issue in the cycle the half is full
-      if (push) begin
-        plan_band <= advance_band;
-        plan_chunk <= advance_chunk;
-        plan_entry <= advance_entry;
-        plan_left <= advance_left;
-        plan_rest <= advance_rest;
-      end else if (state == IDLE) begin
-        plan_band <= start_band;
-        plan_chunk <= drain_head[4*start_band +: 4];
-        plan_entry <= 3'd0;
-        plan_left <= drain_count[8*start_band +: 8];
-        plan_rest <= occupied & (occupied - 1'b1);
-        plan_empty <= occupied == '0;
-      end
       case (state)
         IDLE: begin
           if (start) begin
@@ -235,13 +387,78 @@ module hx_merge
         end
         default: begin
           state <= IDLE;
-          drain_half <= !drain_half;
         end
       endcase
     end
   end
 
+  // window_done's gate is a kit cell, strong enough for the long wire to
+  // the ring
+  logic window_finish;
+
+  sg13g2_and2_2 u_window_finish (
+    .A(finish_ready),
+    .B(ready_pin),
+    .X(window_finish)
+  );
+
+  // window_done repeats drain_done in a flop of its own for the ring.
+  // window_error loads while the end transfer waits, because rast_err holds
+  // until it is taken.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_done <= 1'b0;
+      window_error <= 5'd0;
+    end else begin
+      window_done <= window_finish;
+      if (finish_ready) begin
+        window_error <= rast_err;
+      end
+    end
+  end
+
+  // drain_half goes to the bucket, read_half and address_half are local
+  // copies. all turn over with drain_done, as the bucket's copies do.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_half <= 1'b0;
+      read_half <= 1'b0;
+      address_half <= 1'b0;
+    end else if (drain_done) begin
+      drain_half <= !drain_half;
+      read_half <= !read_half;
+      address_half <= !address_half;
+    end
+  end
+
+  // next chunk
+  // a chunk is left at entry 7, at least seven reads after it was entered,
+  // so its next-chunk pointer is looked up over three register steps
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_follow
+    logic [3:0] index;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      index <= plan_chunk;
+    end
+
+    always_ff @(posedge clk) begin
+      follow_pointer[bank] <= drain_next[4*(CHUNKS*bank + int'(index)) +: 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_bank <= plan_band[1:0];
+    follow_chunk <= follow_pointer[follow_bank];
+  end
+
   // dout capture flops
+
+  localparam int LANES = 8;
+  localparam int LANE_BITS = 64 / LANES;
 
   logic                issued_valid;
   tag_t                issued_tag;
@@ -267,6 +484,28 @@ module hx_merge
     capture_data <= bank_b_read_data;
   end
 
+  // bank of each read, one-hot, with one copy per byte of the data
+  logic [63:0] capture_lane;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pick
+    logic [BANKS-1:0] pick;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (issued_valid) begin
+        pick <= issued_tag.empty ? '0 : BANKS'(1) << issued_tag.band[1:0];
+      end
+    end
+
+    always_comb begin
+      capture_lane[LANE_BITS*lane +: LANE_BITS] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        capture_lane[LANE_BITS*lane +: LANE_BITS] |= pick[bank]
+          ? capture_data[64*bank + LANE_BITS*lane +: LANE_BITS] : '0;
+      end
+    end
+  end
+
   // output register and skid
 
   typedef struct packed {
@@ -277,49 +516,88 @@ module hx_merge
   item_t incoming;
 
   assign incoming.tag = capture_tag;
-  assign incoming.data = capture_tag.empty ? 64'd0 : capture_data[64*capture_tag.band[1:0] +: 64];
+  assign incoming.data = capture_lane;
 
-  logic       output_valid;
-  item_t      output_item;
-  item_t      skid_item [2];
-  logic [1:0] skid_count;
-  logic       skid_read;
-  logic       skid_write;
-  logic       output_free;
-  logic       bypass;
-  logic       skid_in;
-  logic       skid_out;
+  localparam int ITEM_BITS = $bits(item_t);
+  localparam int GROUP_BITS = 6;
+  localparam int GROUPS = (ITEM_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  logic                 output_valid;
+  item_t                output_item;
+  logic [ITEM_BITS-1:0] output_bits;
+  item_t                skid_item [2];
+  (* keep *) item_t     next_item;
+  logic [1:0]           skid_count;
+  logic                 skid_read;
+  logic                 skid_write;
+  logic                 output_free;
+  logic                 bypass;
 
   // without rast_ready a read may still issue while the output, the skid and the reads in flight hold fewer than three
   // items, so rast_valid never waits for rast_ready
   assign room = (3'(output_valid) + 3'(skid_count) + 3'(issued_valid) + 3'(capture_valid)) < 3'd3;
 
-  // the skid is written from the capture without regard to rast_ready, which keeps the late input off its enables
-  assign output_free = !output_valid || rast_ready;
   assign bypass = skid_count == 2'd0;
-  assign skid_in = capture_valid && !(output_free && bypass);
-  assign skid_out = output_free && !bypass;
+  assign next_item = bypass ? incoming : skid_item[skid_read];
+
+  // the output register loads in groups of six bits. each group has its own
+  // copy of the valid flag and a kit gate that holds it while it is valid
+  // and rast_ready is low, so that rast_ready passes one gate and meets a
+  // load of seven. next_item is kept whole so that synthesis cannot fold the
+  // skid select into these enables. output_valid is one more copy, for the
+  // port and the skid.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_output
+    localparam int LOW = GROUP_BITS * group;
+    localparam int WIDTH = (ITEM_BITS - LOW < GROUP_BITS) ? ITEM_BITS - LOW : GROUP_BITS;
+
+    logic             valid;
+    logic             held;
+    logic [WIDTH-1:0] bits;
+
+    sg13g2_nor2b_2 u_hold (
+      .A(ready[group * 2 / GROUPS]),
+      .B_N(valid),
+      .Y(held)
+    );
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        bits <= '0;
+      end else if (!held) begin
+        valid <= !bypass || capture_valid;
+        bits <= next_item[LOW +: WIDTH];
+      end
+    end
+
+    assign output_bits[LOW +: WIDTH] = bits;
+  end
+
+  assign output_item = output_bits;
+  assign output_free = !output_valid || ready[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      output_item <= '0;
       skid_count <= 2'd0;
       skid_read <= 1'b0;
       skid_write <= 1'b0;
     end else begin
-      if (output_free) begin
-        output_valid <= !bypass || capture_valid;
-        output_item <= bypass ? incoming : skid_item[skid_read];
-      end
-      skid_count <= skid_count + 2'(skid_in) - 2'(skid_out);
       // reads issue with rast_ready high, or while fewer than three items are held or in flight, so the output and the skid never hold more than three
       assert (!(capture_valid && skid_count == 2'd2));
-      if (skid_in) begin
+      if (output_free) begin
+        output_valid <= !bypass || capture_valid;
+        if (!bypass) begin
+          skid_count <= skid_count - 2'(!capture_valid);
+          skid_read <= !skid_read;
+          if (capture_valid) begin
+            skid_write <= !skid_write;
+          end
+        end
+      end else if (capture_valid) begin
+        skid_count <= skid_count + 2'd1;
         skid_write <= !skid_write;
-      end
-      if (skid_out) begin
-        skid_read <= !skid_read;
       end
     end
   end

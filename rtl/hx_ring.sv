@@ -78,8 +78,13 @@ module hx_ring
   logic        ready;
   logic [3:0]  ready_count;
   logic        request_new;
+  logic        take;
   logic        execute;
   logic        refuse;
+  logic [7:0]  core_address;
+  logic        core_write;
+  logic [4:0]  core_base;
+  logic [4:0]  core_flags;
   logic        write_enable;
   logic        address_valid;
   logic [31:0] read_value;
@@ -91,8 +96,9 @@ module hx_ring
   logic [4:0]  error_clear;
   logic [31:0] windows;
   logic [31:0] drops;
-  logic [31:0] drops_start;
-  logic [32:0] drops_sum;
+  logic [3:0]  drops_low;
+  logic [28:0] drops_high;
+  logic        drops_full;
   logic        drops_clear;
 
   // run decode
@@ -295,8 +301,8 @@ module hx_ring
 
   // a request already high when ready rises is acknowledged with an error and
   // not executed, because it may have been raised before the core reset
-  assign request_new = request_sync && !acknowledge;
-  assign execute = request_new && ready;
+  assign request_new = request_sync && !acknowledge && !execute;
+  assign take = request_new && ready;
   assign refuse = request_new && !ready && ready_count == READY_DELAY;
 
   // ready 16 cycles after release
@@ -310,19 +316,35 @@ module hx_ring
     end
   end
 
+  // the held access is taken into core flops when the request is seen and
+  // executed from them a cycle later, so that the crossing ends on plain
+  // flops and the register decode starts in the core domain
+  always_ff @(posedge clk) begin
+    if (take) begin
+      core_address <= access_address;
+      core_write <= access_write;
+      core_base <= access_base;
+      core_flags <= access_flags;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      execute <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (!request_sync) begin
-      acknowledge <= 1'b0;
-    end else if (execute || refuse) begin
-      acknowledge <= 1'b1;
+    end else begin
+      execute <= take;
+      if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end else if (execute || refuse) begin
+        acknowledge <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (execute) begin
-      read_hold <= access_write ? 32'd0 : read_value;
+      read_hold <= core_write ? 32'd0 : read_value;
     end
   end
 
@@ -338,7 +360,7 @@ module hx_ring
   always_comb begin
     address_valid = 1'b1;
     read_value = 32'd0;
-    unique case (access_address)
+    unique case (core_address)
       REG_ID: read_value = ID_VALUE;
       REG_DB_BASE: read_value = {db_base, 27'd0};
       REG_STATUS: read_value = {29'd0, walking, windows_in_flight};
@@ -350,11 +372,15 @@ module hx_ring
   end
 
   // register update
-  assign write_enable = execute && access_write;
-  assign error_clear = write_enable && access_address == REG_ERROR ? access_flags : 5'd0;
-  assign drops_clear = write_enable && access_address == REG_DROPS;
-  assign drops_start = drops_clear ? 32'd0 : drops;
-  assign drops_sum = {1'b0, drops_start} + {30'd0, drop_count};
+  // the counters add from their own flops and the clear is chosen last.
+  // drops grows by at most four a cycle, so above bit 2 it only increments,
+  // and it saturates where the increment would wrap.
+  assign write_enable = execute && core_write;
+  assign error_clear = write_enable && core_address == REG_ERROR ? core_flags : 5'd0;
+  assign drops_clear = write_enable && core_address == REG_DROPS;
+  assign drops_low = {1'b0, drops[2:0]} + {1'b0, drop_count};
+  assign drops_high = drops[31:3] + 29'(drops_low[3]);
+  assign drops_full = drops_low[3] && drops[31:3] == '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,13 +390,19 @@ module hx_ring
       windows <= 32'd0;
       drops <= 32'd0;
     end else begin
-      if (write_enable && access_address == REG_DB_BASE) begin
-        db_base <= access_base;
+      if (write_enable && core_address == REG_DB_BASE) begin
+        db_base <= core_base;
       end
       windows_in_flight <= windows_in_flight + {1'b0, command_accepted} - {1'b0, window_done};
       error_flags <= (error_flags & ~error_clear) | (window_done ? window_error : 5'd0);
-      windows <= windows + {31'd0, window_done};
-      drops <= drops_sum[32] ? 32'hffff_ffff : drops_sum[31:0];
+      if (window_done) begin
+        windows <= windows + 32'd1;
+      end
+      if (drops_clear) begin
+        drops <= {29'd0, drop_count};
+      end else begin
+        drops <= {drops_high, drops_low[2:0]} | {32{drops_full}};
+      end
     end
   end
 

@@ -4,7 +4,7 @@ Runs
 Every run below is of the full RTL through ``make``, on 6 threads. The RTL
 was still being completed while these runs were made, so the netlist grew
 between some of them (40,165 cells at synthesis in r05 and r06, 46,864 in
-r07, 44,584 in r08 and r08b, 45,348 in r09). Timing
+r07, 44,584 in r08 and r08b, 45,348 in r09, 45,309 in r10). Timing
 is at the slow corner and 7.5 ns unless the column says otherwise, with
 ideal clocks and placement parasitics. Hold is the worst of the slow and
 fast corners. No run has reached detailed routing, so there is no DRC
@@ -101,7 +101,15 @@ excluded.
      - +0.029 ns
      - 5658
      -
+     - 833,492 um2
+   * - r09b
+     - global route, Metal2 at 0.3
+     - as r09
+     - as r09
+     - as r09
+     - 2733
      -
+     - as r09
    * - r10
      - global route
      - -0.036 ns (7.2 ns: -0.332)
@@ -110,6 +118,23 @@ excluded.
      - 5656
      -
      - 834,156 um2
+   * - r11
+     - global route
+     - +0.004 ns (7.2 ns: -0.296)
+     - 0 (7.2 ns: -17.1)
+     - +0.034 ns
+     - 1325
+     -
+     - 876,342 um2
+
+r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
+were still changing (47,145 cells and 7,556 flops at synthesis). Its
+overflow fell to 1325, of which 806 are vertical over the macros, and no
+setup path fails at 7.5 ns. It decided nothing in the flow and has no
+record of its own.
+
+A second build of r10's RTL in ``build/flow`` gave the same timing and
+overflow figures as r10 to the last digit, so a run repeats on 6 threads.
 
 r02 stopped because the parasitics were estimated before the tie cells and
 port buffers were added. Estimating them after both fixed it. r04's

@@ -2,8 +2,8 @@ r01: floorplan and power grid
 =============================
 
 The first floorplan of the full RTL fixed the outline method, the macro
-array, the pins and the power grid. The figures below are those of r09,
-the latest netlist (45,348 cells and 6,967 flops at synthesis).
+array, the pins and the power grid. The figures below are those of the
+reference run r10 (45,309 cells and 6,967 flops at synthesis).
 
 Outline
 -------
@@ -17,9 +17,9 @@ flops are what gets placed:
    * - Quantity
      - Value
    * - Cell area at synthesis
-     - 664,223 um2
+     - 663,989 um2
    * - Cell area after scan replace
-     - 765,350 um2
+     - 765,116 um2
    * - Macro area
      - 871,111 um2
    * - Core (3:2, 52%)
@@ -27,7 +27,7 @@ flops are what gets placed:
    * - Die
      - 2192.64 x 1470.42 um
    * - Utilization
-     - 52.03%
+     - 52.02%
 
 The core width is rounded to the 0.48 um site and the height to the
 3.78 um row. The margin between die and core is 10.08 um in x (21 sites)
