@@ -6,26 +6,29 @@ SHELL := bash
 
 OPENROAD := openroad -no_init -no_splash -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_VARS := $(shell sed -n 's/^export \([A-Z_0-9]*\) .*/\1/p' flow/flow.mk)
-SETTINGS := $(foreach var,$(FLOW_VARS),$(var)=$($(var)))
 CHECK_DB ?= $(BUILD)/3_place.odb
 
-.PHONY: all synth floorplan global-place place grt images ci-flow check-floorplan \
+.PHONY: all synth floorplan global-place place cts grt route feed-points images \
+  scan-shift scan-shift-selftest xcheck xcheck-selftest signoff ci-flow check-floorplan \
   check-floorplan-selftest clean-flow FORCE
 
-all: grt
+all: route
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
-grt: $(BUILD)/4_grt.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
 
 # a stage reruns when the hash of its inputs changes; the stamp keeps its
-# date while the hash stays the same, so touching a file reruns nothing
+# date while the hash stays the same, so touching a file reruns nothing. The
+# hash covers the files and the settings that their scripts read.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(SETTINGS)' $(2); sha256sum $(1); } | sha256sum | cut -d' ' -f1 > $@.new
+	@{ for name in $$(grep -oh 'env(\w*)' $(filter %.tcl %.sdc,$(1)) /dev/null | sort -u | sed 's/env(\(.*\))/\1/'); do \
+	  printf '%s=%s\n' "$$name" "$${!name-}"; done; printf '%s\n' $(2); sha256sum $(1); } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
@@ -54,19 +57,31 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 
 $(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,3_place)
 
-$(BUILD)/4_grt.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,flow/grt.tcl flow/common.tcl $<,"$$(openroad -version)")
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call stamp,flow/cts.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
-$(BUILD)/4_grt.odb: $(BUILD)/4_grt.hash
-	$(call run_stage,$(OPENROAD) flow/grt.tcl,4_grt)
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,4_cts)
+
+$(BUILD)/5_1_grt.hash: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,flow/grt.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash
+	$(call run_stage,$(OPENROAD) flow/grt.tcl,5_1_grt)
+
+$(BUILD)/5_route.hash: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl $<,"$$(openroad -version)")
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(call run_stage,$(OPENROAD) flow/route.tcl,5_route)
 
 # pictures of the global route, drawn without a display
-images: $(BUILD)/4_grt.odb
+images: $(BUILD)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl
 
 # the CI subset stops after global placement
@@ -79,6 +94,38 @@ check-floorplan: $(CHECK_DB)
 
 check-floorplan-selftest: $(CHECK_DB)
 	bash tests/cases/check_floorplan/run.sh $(CHECK_DB)
+
+include flow/final.mk
+
+# scan chains traced and shifted through a netlist
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+XCHECK_NETLIST ?= $(BUILD)/6_final.v
+
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb ;
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD)/scan_shift
+
+scan-shift-selftest:
+	SELFTEST_BUILD=$(BUILD)/scan_shift_selftest bash tests/cases/scan_shift/run.sh
+
+# four-state reset simulation of a netlist
+xcheck: $(XCHECK_NETLIST)
+	python3 scripts/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(BUILD)/xcheck
+
+xcheck-selftest: $(XCHECK_NETLIST)
+	SELFTEST_BUILD=$(BUILD)/xcheck_selftest bash tests/cases/xcheck/run.sh $(XCHECK_NETLIST)
+
+# feed points of the power check at the chip's TopMetal2 crossings
+feed-points: $(BUILD)/6_final.odb
+	FEED_DB=$< FEED_TOML=signoff/hornet_hex.power.toml $(OPENROAD) flow/feed_points.tcl
+
+# everything to GDS, the project's own checks on the routed database and
+# netlist, and the whole sign-off
+signoff: final views
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
+	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
+	signoff run signoff/hornet_hex.toml -D build=$(BUILD)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,8 +1,9 @@
-# the test command: model tests, generated cases, bench, mutants, the flow
-# through global placement and the checks on its database
-.PHONY: ci ci-model ci-function ci-early
+# the test command: model tests, generated cases, bench, coverage, mutants, the flow
+# through global placement and the checks on its database, and the scan and
+# reset simulations
+.PHONY: ci ci-model ci-function ci-early ci-sim
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early ci-sim
 
 ci-model:
 	python3 -m pytest -q tests
@@ -10,7 +11,12 @@ ci-model:
 	git diff --exit-code -- tests/cases
 
 ci-function:
-	signoff run signoff/hornet_hex.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/hornet_hex.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/hornet_hex.toml --early $(BUILD)/3_1_global_place.odb --out build/ci/early
+
+# the scan and reset simulations on their own cases and on the synthesized netlist
+ci-sim: $(BUILD)/1_synth.v
+	SELFTEST_BUILD=build/ci/scan_shift bash tests/cases/scan_shift/run.sh
+	SELFTEST_BUILD=build/ci/xcheck bash tests/cases/xcheck/run.sh $(BUILD)/1_synth.v

@@ -117,3 +117,56 @@ Standard cells are fed by Metal1 rails joined to TopMetal1 through via stacks.
 The SRAM macros' supply bars (``VDD!``, ``VDDARRAY!``, ``VSS!``) are joined
 by horizontal Metal5 straps over each macro. Metal5 carries no supply
 elsewhere, so it is free for signals in the channels between macros.
+
+Hand-off views
+--------------
+
+Every view is written from the final database by ``make final views``. The
+layout is ``6_final.gds`` in the build folder, and the other views are placed
+in its ``views`` folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``6_final.gds``
+     - Layout with top cell ``hornet_hex``, streamed by KLayout from the final
+       DEF with the platform's layer map. The standard cells and the SRAM
+       macros are the kit's own GDS, merged in unchanged.
+   * - ``hornet_hex.lef``
+     - Abstract with the block's size, pins and obstructions. Signal pins are
+       on Metal2 and Metal3, and ``VDD`` and ``VSS`` are on the TopMetal1
+       straps.
+   * - ``hornet_hex.v``
+     - Final netlist without filler cells, for gate-level simulation and
+       equivalence checking.
+   * - ``hornet_hex.sdc``
+     - Constraints of the ``func`` mode as read for sign-off after the clock
+       tree, written back by OpenSTA.
+   * - ``hornet_hex_slow.spef``, ``hornet_hex_fast.spef``
+     - Parasitics extracted by OpenRCX at maximum and minimum RC.
+   * - ``hornet_hex_slow.lib``, ``hornet_hex_fast.lib``
+     - Timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+       corners. The SRAM macros' fast view is characterized at -55 C.
+
+In the SDC the port delays of each interface count from the clock pin of the
+register nearest the mean clock arrival, chosen at the slow corner. The shift
+mode is not written out, and its constraints are those of the committed SDC
+with ``SDC_MODE`` set to ``shift``. No typical-corner view is written, because
+the flow defines only the slow and fast corners.
+
+The platform's extraction rules hold one process corner, the nominal one. The
+slow view scales its resistance and capacitance by 1.11 and the fast view by
+0.89.
+
+Each timing model is written in a session of its own with only its corner
+loaded, because with several corners loaded the fast model takes the slow
+corner's clock-to-output and would hide hold misses at the chip level. Clocks
+are propagated, so every arc includes the block's clock tree from the ``clk``
+or ``ring_clk`` pin. The models are written from the constraints above less
+three kinds of settings. The clock pins get no driving cell, because the
+chip's clock tree drives them and ``write_timing_model`` would add that cell's
+delay to every arc from the clock. The clock uncertainty and the derates are
+left to the chip's own timing, which applies them to the block's arcs. The
+models hold the ``func`` mode only.

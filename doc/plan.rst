@@ -94,10 +94,16 @@ without starting another.
 Each FIFO word carries a bad bit, set from ``axi_rresp[1]``. The two oldest
 words are held in head registers and presented to the walker with their valid
 and bad bits, and the walker takes zero, one or two of them each cycle. The
+walker's state says whether it takes two words or one when they are present,
+and each eighth of the two head registers forms its own take from that and a
+copy of the fill levels that it shares with one other eighth, so no select
+drives more than 17 flops. The
 third and fourth oldest words, which refill the head registers, are read from
 the entries through one-hot row selects that are registered a cycle ahead, so
-the read is an and-or of flops with no decode in front of it. The FIFO entries
-are clocked through ``hx_clock_gate``, one gate for each entry.
+the read is an and-or of flops with no decode in front of it. The selects for
+a take of none, one and two words are all made from the read index, and the
+take picks one of them. The FIFO entries are clocked through
+``hx_clock_gate``, one gate for each entry.
 
 Hierarchy walker and transform
 ------------------------------
@@ -108,7 +114,8 @@ for an array the element position. With it the walker keeps the window's
 ranges in the frame's own axes (see `Window ranges`_). A push writes the
 previous top frame to both stack macros at the current level in one cycle. A
 pop reads both macros, and the data is taken into a staging register at their
-DOUT pins.
+DOUT pins. The orientation is taken there twice more, once for each axis of
+the restored ranges, and the pop's load has a copy for each axis too.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +155,12 @@ The first cycle works from the record alone for the cull. The box is scaled,
 mapped by the reference's orientation and offset by the reference's offset,
 which gives the child's reach, its low and high extent on each axis of the
 parent. The same cycle composes the child's orientation and window offset from
-the parent's. The second cycle compares the registered reach with the frame's
-ranges, two compares for each side, and selects the next state. The decision
+the parent's. Each scaled box field is both added to and subtracted from the
+reference's offset, and the child's window offset is made as the parent's
+offset plus and minus the moved reference offset. The flips and the order of
+the fields then only pick among the sums. The second cycle compares the
+registered reach with the frame's ranges, two compares for each side, and
+selects the next state. The decision
 drives only the state, the stack port, the seek, the frame's orientation and a
 few flags. The record's results load in every cycle of the record state,
 because nothing reads them there, and the last load is the record taken. A
@@ -169,14 +180,22 @@ An element that passes is walked after a push that stores the next element's
 position. On the return, the array record is read again, the column and row
 products are built in the parent's axes with a shift-and-add multiply, and
 they are added to the base reach and, mapped by the parent's orientation, to
-the base offset.
+the base offset. The reach adds take their step from a register, which holds
+the pitches and is loaded with the products by the last step of the multiply,
+so the rebuild's control reaches only their enables. The rebuild flags and
+the parent's swap are kept once for each axis, and the frame's swap is kept
+once more for each axis of the compose.
 
 A leaf reads its leaf record, starts a stream at the chosen slicing and then
 maps one trapezoid a cycle. The slicing's fields are flipped in x and in y as
 the leaf's orientation says, from flips registered while the leaf record is
-read, and the element's offset is added a cycle later. The mapped trapezoid
-goes to the clipper, which can hold it back with ``trap_ready`` when a
-trapezoid spans more than four bands.
+read, and the element's offset is added a cycle later. Each side edge is one
+add of the flipped field and the height, the negated height or zero, with the
+negation's one as the carry in. The mapped trapezoid goes to the clipper,
+which can hold it back with ``trap_ready`` when a trapezoid spans more than
+four bands. The walker's output and skid registers are split into four groups
+(``xl``, ``xr``, ``yb`` and the rest), each with its own copies of the output
+and skid valid flags and its own ``trap_ready`` flop in the clipper.
 
 Words are taken as soon as they are present. A fault ends the walk and stops
 the stream, so the take does not wait for the record's fields or bad bits.
@@ -189,7 +208,12 @@ The command registers follow ``cmd_data`` while ``cmd_ready`` is high and hold
 the accepted command from then on, because nothing reads them between
 windows. The band height is decoded from the port in the same way. The
 effective top ``win_ye`` is formed in the cycle after the check, and the root
-frame's ranges two cycles later, long before the first record arrives.
+frame's ranges two cycles later, long before the first record arrives. The
+command check takes one subtract for each axis. A width from 1 to 131072
+leaves bits 24:17 of the width less one at zero, and a height above zero
+leaves the sign of the height less one clear. Each subtract is split, and the
+carry of its low part (17 bits of the width, 12 of the height) is registered
+from the port with the command, so the check state adds only the high parts.
 
 Window ranges
 ~~~~~~~~~~~~~
@@ -265,9 +289,11 @@ Stage 1 holds the bottom of the group's first band less the trapezoid's
 bottom, so each rise of stage 2 is a sum with a band step and needs no
 shifter. Each bank's lane, and whether it takes the trapezoid's first piece,
 are registered with stage 1, together with a copy of the number of bands
-left. Whether stage 1 holds in the next cycle is also decided a cycle ahead.
-It is kept in one flop for ``trap_ready`` and in seven copies for the held
-registers.
+left. Whether stage 1 holds in the next cycle is also decided a cycle ahead,
+and stage 1 registers whether the trapezoid's bottom lies below ``win_ye`` so
+that the decision needs no compare. It is kept in four flops for
+``trap_ready``, one for each of the walker's output groups, and in seven
+copies for the held registers.
 
 Buckets
 -------
@@ -292,6 +318,13 @@ The half flags would each drive several hundred table multiplexers, so the
 bucket keeps copies of them: one fill half flag for each band, and a drain
 half flag for each band and for each bank. The copies of ``drain_half`` turn
 over with ``drain_done``, as the merger's flag does.
+
+For each band of the half that is drained after the clock edge, the bucket
+registers whether the band has a piece and whether it has exactly one, from
+the next state of the counts. These flags go to the merger as
+``drain_occupied`` and ``drain_single``. ``drain_full`` is registered in the
+same way from the next value of ``half_full`` for that half, so the merger's
+plan starts from flops rather than from the table multiplexers.
 
 The end marker reaching the bank registers completes the window's fill. One
 cycle later, when the marker enters the port-A write stage and every write of
@@ -321,27 +354,31 @@ held, in a two-entry skid register beside it. The capture flops never see
 The band end, window end and empty flags are worked out when the read is
 issued and travel with it.
 
-The plan holds the head chunk and piece count of the next band with pieces
-in registers that are filled a cycle ahead, so the step from one band to the
-next is a choice between registers. A chunk is left at entry 7, at least
-seven reads after it was entered, so its next-chunk pointer is looked up
-over three register steps. The bank of each read is kept one-hot, in one
-copy for each byte of the data, to select among the DOUT capture flops.
+While idle, the plan finds the first and second bands with pieces from
+``drain_occupied`` and ``drain_single``. It holds the head chunk and piece
+count of the next band with pieces in registers that are filled a cycle ahead,
+so the step from one band to the next is a choice between registers. A chunk
+is left at entry 7, at least seven reads after it was entered, so its
+next-chunk pointer is looked up over three register steps. The bank of each
+read is kept one-hot, in one copy for each byte of the data, to select among
+the DOUT capture flops.
 
-Apart from buffers, ``rast_ready`` reaches ``B_REN`` through one gate and
-the output register through one gate and the enable multiplexer. ``B_REN`` of
-each bank is one ``sg13g2_a21o_2``, whose other inputs come from flops. A
-``sg13g2_buf_16`` takes the pin and drives the read enables,
-``window_done`` and three ``sg13g2_buf_8`` for the rest of the merger. The
-output register is loaded in groups of six bits, and each group has its own
-copy of the valid flag and one ``sg13g2_nor2b_2`` that holds it, so a
-buffered ``rast_ready`` meets one gate and a load of seven. The queue's next
-state is formed with and without a read issued, and ``rast_ready`` chooses
-last. The push of a planned read, which depends on ``half_full``, reaches the
-plan registers through a tree of kit buffers, one for each group of about ten
-registers. These kit cells are instantiated in the merger because synthesis
-would otherwise fold ``rast_ready`` and the push into deeper logic, and
-placement would leave their fanout to chains of small buffers.
+Apart from buffers, ``rast_ready`` reaches ``B_REN`` through one gate.
+``B_MEN`` selects the bank of the read, and ``B_REN`` of each bank is
+``rast_ready`` or the room condition, because the macro reads only when both
+are high. The room condition is formed for the next cycle with and without
+the output taken, and ``rast_ready`` chooses one at the room flops. The
+merger keeps one room flop for itself and one for the read enable of each
+bank. The queue's next state is formed with and without a read issued in the
+same way. The output register is loaded in groups of four bits, each with its
+own copy of the valid flag, and ``rast_ready`` selects at each flop between
+the next item and the held value. The merger contains no kit cells. The flow
+buffers the ``rast_ready`` port and repairs its fanout.
+
+The push of a planned read loads about fifty plan registers. It is formed in
+five copies, one for each group of plan registers. Each copy has its own
+flops for the plan state, the idle state and the queue's room, and takes
+``drain_full`` from the bucket.
 
 Register ring
 -------------
@@ -417,11 +454,12 @@ clipper, so the clipper never sees them change under a window.
      - fetch
      - walker
      - their bad bits
-   * - ``record_take``
-     - 2
+   * - ``take_pair``, ``take_single``
+     - 1, 1
      - walker
      - fetch
-     - words taken this cycle, 0 to 2
+     - the walker takes two words, or one word, this cycle if they are
+       present
    * - ``stack_enable``, ``stack_write``
      - 1
      - walker
@@ -438,10 +476,11 @@ clipper, so the clipper never sees them change under a window.
      - stack, walker
      - frame
    * - ``trap_valid``, ``trap_ready``
-     - 1
+     - 1, 4
      - walker, clip
      - clip, walker
-     - mapped trapezoid handshake
+     - mapped trapezoid handshake, with one ``trap_ready`` copy for each of
+       the walker's output groups
    * - ``trap_end``
      - 1
      - walker
@@ -497,12 +536,16 @@ clipper, so the clipper never sees them change under a window.
      - bucket
      - walker
      - the end marker has passed the port-A write registers
-   * - ``half_full``, ``half_error``
-     - 2, 2 x 5
+   * - ``drain_full``
+     - 1
      - bucket
      - merge
-     - each half filled and not yet drained, with its window's flags,
-       overflow included
+     - the half that ``drain_half`` names is filled and not yet drained
+   * - ``half_error``
+     - 2 x 5
+     - bucket
+     - merge
+     - the window flags of each half, overflow included
    * - ``drop_count``
      - 3
      - bucket
@@ -534,6 +577,11 @@ clipper, so the clipper never sees them change under a window.
      - merge
      - piece count (8 bits) and head chunk (4 bits) of each band of the
        drained half
+   * - ``drain_occupied``, ``drain_single``
+     - per band
+     - bucket
+     - merge
+     - the band of the drained half has a piece, or exactly one, in flops
    * - ``drain_next``
      - 4 x 16 x 4
      - bucket
@@ -711,6 +759,53 @@ TopMetal1 strap fed at the chip's TopMetal2 straps every 200 um, so about
 strap part would be 8 mV. The largest strap current (2.3 mA) is far below
 the 33 mA that TopMetal1 allows a 2.2 um strap. These are estimates until the
 IR analysis runs on the workload's power.
+
+Scan chains
+-----------
+
+The floorplan stage replaces every flop by ``sg13g2_sdfrbpq_1`` and joins
+its scan enable to ``scan_en``. The chains are stitched after global
+placement, when the flops have their places. Each flop's clock is traced to
+its port through the clock gates, so that the ``clk`` flops form 16 chains and
+the ``ring_clk`` flops the seventeenth. The ``clk`` flops are sorted by x and cut
+into 16 columns of equal count, one for each chain. A chain runs north
+through the west half of its column and back south through the east half, so
+both of its ends lie near the scan pins on the south edge. A buffer drives
+each ``scan_out`` from the last flop, in place of the tie that held it low in
+the netlist. A chain never ends on a synchronizer's first stage, because the
+crossing check would read that as an unsynchronized path to a port.
+
+``SCAN_CHAINS`` is 17 because the ``clk`` flops outgrew 15 chains of 512
+while the last timing changes went in. With 7,479 ``clk`` flops, as in the
+first stitched run, 15 chains would hold 498 or 499 flops each, too close to
+the limit. The chain lengths are written to
+``reports/scan_chains.rpt`` and checked again on the routed database.
+
+Clock tree
+----------
+
+The tree is built after placement with clusters of at most eight sinks,
+because the kit's fanout limit of 8 binds clock nets as well, and with trunk
+buffers at least every 100 um. ``sg13g2_buf_16`` drives the root, and
+``sg13g2_buf_4`` to ``sg13g2_buf_16`` the branches. The tree builder gives
+the SRAM clock pins and the clock gates a tree of their own and balances its
+latency against the registers' tree with delay buffers. The constraints are read again once the tree is
+built, so that the port budgets count from the registers' mean clock
+arrival, and setup and hold are then repaired at both corners with the scan
+enable left free, which gives the shift paths their hold repair as well.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 in global routing and Metal1 to Metal5 in
+detailed routing. The global router derates Metal2 and Metal3 by 30% and
+Metal4 and Metal5 by 10%, to leave the detailed router room for pin access
+and vias. With Metal2 derated by 65%, as first tried, every run overflowed
+by some thousand gcells, nearly all of them on nets forced across the bank
+macros, which block Metal1 to Metal3 and most of Metal4. Hold and slew are
+repaired again with global-route parasitics, antennas are repaired with
+``sg13g2_antennanp`` before and after detailed routing, and filler cells
+without decap fill the rows before detailed routing.
 
 Timing budgets
 --------------

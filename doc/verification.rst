@@ -498,3 +498,154 @@ Where ``interface.rst`` leaves a choice, the bench reads it as follows.
   retires.
 - A window's ``DB_BASE`` is the value written before its command was
   accepted, with the write answered before the command is offered.
+
+Scan shift and reset simulations
+--------------------------------
+
+Two scripts check what the testbench cannot see: the stitched scan chains of
+a gate-level netlist, and the state of the control outputs after reset in a
+four-state simulation. Both run Icarus Verilog 13 or later with the kit's
+cell models and the SRAM models built with ``FUNCTIONAL`` defined. Icarus 12
+leaves the delayed signals of the models' timing checks undriven, which keeps
+every kit flop at X, so an older version is refused. Each script fails with a
+non-zero exit status on any finding, and also when a tool is missing, a file
+cannot be read or built, or the simulation does not finish.
+
+A netlist is simulated as written, except that every flop is wrapped with a
+1 ns clock-to-output delay. The kit's flop models change ``Q`` in the time
+step of the clock edge and the netlist's buffers have no delay, so without the
+wrapper a flop four clock buffers further down the tree takes the new value
+of the flop before it, and a chain loses a bit.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.py NETLIST`` reads a flat netlist as OpenROAD writes it
+and traces chain ``i`` from ``scan_in[i]`` through the ``SCD`` pin of each
+scan flop and its ``Q`` net to ``scan_out[i]``. The trace passes buffers,
+delay cells, inverters and ``assign`` statements. A flop's clock domain is
+the input port reached by tracing its ``CLK`` pin back through buffers and
+clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Finding
+     - Reported when
+   * - Broken chain
+     - A scan path reaches neither an ``SCD`` pin nor ``scan_out``, reaches
+       more than one, or meets a flop twice
+   * - Wrong end
+     - Chain ``i`` ends at another ``scan_out`` bit, or holds no flop
+   * - Length
+     - A chain holds more than 512 flops
+   * - Mixed domains
+     - A chain holds flops clocked from both ``clk`` and ``ring_clk``
+   * - Synchronizer at the end
+     - The last flop of a chain is the ``first_stage`` of ``u_reset_core``,
+       ``u_reset_ring`` or an instance named ``u_*sync*``
+   * - Stray flop
+     - A scan flop lies on no chain, or the netlist holds a flop or latch
+       without scan
+   * - Shift
+     - A chain's ``scan_out`` differs from what went in
+
+The shift runs with ``scan_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n``
+high, both clocks in phase at 50 ns and every other input low. All chains
+shift at once for ``2L + 5`` cycles, where ``L`` is the length of the longest
+chain, which is a load of ``L + 4`` cycles and an unload. ``scan_out`` is
+sampled at each falling edge, and ``scan_in`` is then driven with the next
+bit. Once chain ``i`` of length ``n`` is full, ``scan_out[i]`` must equal the
+bit driven ``n`` falling edges earlier, inverted when the path holds an odd
+number of inverters. An X or Z is a mismatch.
+
+Each chain's pattern is random with a fixed seed, except that every flop of
+``u_reset_core``, ``u_reset_ring`` and the ring's ``hx_sync`` instances holds
+0 at the end of the load, and the other flops of the chain hold both values.
+A reset synchronizer that still drove its reset in scan mode would then clear
+the flops behind it, and the unload would show it. The SRAM outputs reach
+only ``D`` pins, which the scan multiplexers ignore while ``scan_en`` is high.
+
+The script prints one line per chain with its scan input, clock domain,
+length and result, then the stray flops, then a summary line.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/xcheck/xcheck.py`` builds ``scripts/xcheck/xcheck_tb.sv`` around
+the RTL in ``design.json``, or around a netlist given with ``--netlist``.
+``--rtl-dir`` takes the files of ``rtl/`` from another folder. The bench
+holds ``scan_mode`` and ``scan_en`` low, ``rast_ready`` high and every other
+input low. ``clk`` runs at 7.5 ns and ``ring_clk`` at 40 ns with its first
+rising edge at 13.7 ns. Both resets are asserted at 20 ns, ``rst_n`` is
+released at 175.8 ns and ``ring_rst_n`` at 203.1 ns, and the run continues
+for 400 ``clk`` cycles after the release of ``rst_n``.
+
+From the second ``clk`` edge after the resets are asserted, the control
+outputs are sampled at every falling edge of their clock, and any bit that is
+X or Z fails the run. The run also fails with fewer than 400 ``clk`` or 60
+``ring_clk`` samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Clock
+     - Outputs checked
+   * - ``clk``
+     - ``cmd_ready``, ``axi_arvalid``, ``axi_rready``, ``axi_arsize``,
+       ``axi_arburst``, ``axi_arcache``, ``axi_arprot``, ``rast_valid``,
+       ``rast_band_end``, ``rast_end``, ``rast_empty``, ``rast_err``
+   * - ``ring_clk``
+     - ``ring_out_valid``
+
+``axi_araddr``, ``axi_arlen``, ``rast_data``, ``rast_band`` and
+``ring_out_data`` are data qualified by a valid and are not checked, and
+neither is ``scan_out``.
+
+Icarus takes the else branch of an ``if`` on X and the ``default`` of a
+``case`` on X. A register without a reset whose next value is chosen that way
+becomes known without a reset, so the check finds a missing reset only where
+the register's X feeds back into itself. With the reset of the walker's state
+register removed, for example, the run still passes.
+
+Self-tests
+~~~~~~~~~~
+
+``tests/cases/scan_shift/run.sh [NETLIST]`` derives bad netlists from a good
+one (by default ``tests/cases/scan_shift/small.v``, two chains with a clock
+tree four buffers deep and a clock gate). The good netlist must pass, and
+each bad one must fail with its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Netlist
+     - Change
+   * - ``cut``
+     - ``SCD`` of the middle flop of chain 0 tied low
+   * - ``swapped``
+     - ``scan_out[0]`` and ``scan_out[1]`` exchanged
+   * - ``bypass``
+     - The gate that selects the core reset in scan mode is disconnected,
+       and ``u_reset_core.second_stage`` drives the core reset
+   * - ``mixed``
+     - The last flop of chain 0 clocked from the other domain's port
+   * - ``long``
+     - 520 flops added at the end of chain 0
+   * - ``ending``
+     - A chain cut after a synchronizer's first stage, which then drives the
+       chain's ``scan_out``
+
+``tests/cases/xcheck/run.sh NETLIST`` runs the reset simulation on the
+netlist, which must pass, and on a copy with the ``RESET_B`` pins of
+``u_merge.skid_count`` tied high, which must report ``rast_valid`` as X. With
+``RTL_DIR`` set it does the same on the RTL.
+
+The reset simulation runs on the synthesized and final netlists only.
+Icarus 13 cannot build the RTL: it rejects the named structure pattern in
+``hx_merge`` and the enumerations assigned from a conditional without a cast
+in ``hx_ring`` and ``hx_merge``, and it stops on an internal assertion at a
+field of an array of structures in ``hx_xform``.

@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set entry "\{\"name\": [quote [$inst getName]], \"master\": [quote [$master getName]],\
 \"placed\": [expr {[$inst isPlaced] ? "true" : "false"}], \"box\": [box [$inst getBBox]]"
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master isBlock]} {
     lappend macros "$entry, \"orient\": [quote [$inst getOrient]]\}"
     continue
@@ -94,7 +97,10 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "\"ports\": \[\n[join $ports ",\n"]\n\],"
 
+# layers of the guides, and of the detailed wires once routed
 set wire_layers [dict create]
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -103,8 +109,14 @@ foreach net [$block getNets] {
     dict set wire_layers [[$guide getLayer] getName] 1
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set wire_layers wired 1
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$operation in $segments} {
+      dict set wire_layers [[$decoder getLayer] getName] 1
+    }
   }
 }
 set layer_names {}

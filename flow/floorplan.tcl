@@ -76,9 +76,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [micron [$site getWidth]]
 set row_height [micron [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+# the frozen outline, when set, replaces the one sized from the netlist
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set core_width [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]

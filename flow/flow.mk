@@ -16,10 +16,14 @@ export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # the SRAM kit characterizes its fast corner at -55 C, the cells at -40 C
 export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(BANK_MACRO)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(STACK_MACRO)_fast_1p32V_m55C.lib
+export TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(STACK_MACRO)_typ_1p20V_25C.lib
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # synthesis
+export SYNTH_DELAY := 7200
+export SYNTH_ABC_SCRIPT := strash dch map,{D} topo stime,-p upsize,{D} dnsize,{D} stime,-p
 export NETLIST ?= $(BUILD)/1_synth.v
 export SDC_FILE ?= constraints/hornet_hex.sdc
 export SDC_MODE := func
@@ -30,6 +34,8 @@ export ECO_PERIOD := 7.2
 export SITE := CoreSite
 export CORE_UTILIZATION := 52
 export CORE_ASPECT := 1.5
+export CORE_WIDTH :=
+export CORE_HEIGHT :=
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 11.34
 export TRACK_PITCH_X := 0.48
@@ -69,6 +75,30 @@ export TIE_SEPARATION := 5
 export SETUP_MARGIN := 0.0
 export HOLD_MARGIN := 0.03
 
+# clock tree
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUF_DISTANCE := 100
+
 # global route
 export ROUTE_LAYERS := Metal2-Metal5
-export ROUTE_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_ADJUSTMENT := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
+export ANTENNA_CELL := sg13g2_antennanp
+export ANTENNA_ITERATIONS := 5
+
+# detailed route
+export DETAIL_ROUTE_LAYERS := Metal1 Metal5
+export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
+
+# final and views
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export RC_SCALE_SLOW := 1.11
+export RC_SCALE_TYP := 1.0
+export RC_SCALE_FAST := 0.89
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(SRAM_DIR)/gds/$(BANK_MACRO).gds $(SRAM_DIR)/gds/$(STACK_MACRO).gds
+export TM2_PITCH := 200

@@ -1,27 +1,64 @@
 source flow/common.tcl
+source flow/timing_report.tcl
 
-read_db $::env(BUILD)/3_place.odb
+read_db $::env(BUILD)/4_cts.odb
+load_liberty
+load_timing
+set ::clock_tree_built 1
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
-set_routing_layers -signal $::env(ROUTE_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# congestion is reported, not repaired, so routing goes on past overflow
-tee -variable messages [list global_route -allow_congestion \
-  -congestion_report_file $::env(BUILD)/reports/4_grt_congestion.rpt -verbose]
-
-set overflow ""
-foreach line [split $messages "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-    set overflow [list $total $horizontal $vertical]
+# congestion is reported, not repaired, so routing goes on past overflow and
+# the report shows where
+proc route_overflow {messages} {
+  set overflow ""
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow [list $total $horizontal $vertical]
+    }
   }
+  if {$overflow eq ""} {
+    error "global route: no overflow total in its report"
+  }
+  return $overflow
 }
-if {$overflow eq ""} {
-  error "global route: no overflow total in its report"
+tee -variable messages [list global_route -allow_congestion \
+  -congestion_report_file $::env(BUILD)/reports/5_1_grt_congestion.rpt -verbose]
+set overflow [route_overflow $messages]
+
+# hold and slew with routed parasitics
+# the incremental route keeps going past overflow, as the first one does, so
+# that the congestion report shows where it is
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {fanout capacitance} \
+    > $::env(BUILD)/reports/5_1_grt_hold_$corner.rpt
 }
-set summary [open $::env(BUILD)/reports/4_grt.rpt w]
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+tee -variable messages [list global_route -end_incremental -allow_congestion -verbose]
+if {[catch {route_overflow $messages} after_repair] == 0} {
+  set overflow $after_repair
+}
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+
+set summary [open $::env(BUILD)/reports/5_1_grt.rpt w]
 puts $summary "overflow total [lindex $overflow 0], largest in one gcell [lindex $overflow 1] horizontal and [lindex $overflow 2] vertical"
+report_timing_summary $summary "grt $::env(PERIOD) ns"
 close $summary
 
-write_stage 4_grt
+write_stage 5_1_grt

@@ -1,4 +1,4 @@
-read_db $::env(BUILD)/4_grt.odb
+read_db $::env(BUILD)/5_1_grt.odb
 set images $::env(BUILD)/images
 file mkdir $images
 

@@ -3,6 +3,7 @@ source flow/common.tcl
 read_db $::env(BUILD)/3_1_global_place.odb
 load_liberty
 load_timing
+source flow/scan.tcl
 
 # the flow times scan_en free, so that repair buffers its net and, once the
 # chains are stitched, repairs hold on the shift paths; sign-off holds it
@@ -56,6 +57,7 @@ check_supply_pins
 estimate_parasitics -placement
 
 write_stage 3_place
+write_verilog $::env(BUILD)/3_place.v
 
 # reports with the constraints as written, scan_en held again
 source flow/timing_report.tcl

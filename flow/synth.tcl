@@ -62,13 +62,13 @@ design -save coarse
 # abc maps for delay with the classic mapper and sizes gates against the port
 # driver and a 6 fF load. the target is the ECO period, so that the same
 # netlist can be taken to 7.2 ns.
-set delay_ps 7200
+set delay_ps $::env(SYNTH_DELAY)
 set constraints $build/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
-set abc_script "+strash;dch;map,{D};topo;stime,-p;upsize,{D};dnsize,{D};stime,-p"
+set abc_script "+[join $::env(SYNTH_ABC_SCRIPT) {;}]"
 
 proc map_cells {} {
   global cell_lib delay_ps constraints abc_script

@@ -55,7 +55,8 @@ module hornet_hex
   logic [63:0]          record_word0;
   logic [63:0]          record_word1;
   logic [1:0]           record_bad;
-  logic [1:0]           record_take;
+  logic                 take_pair;
+  logic                 take_single;
   logic [4:0]           base_register;
   logic                 command_accepted;
   logic                 walking;
@@ -69,7 +70,7 @@ module hornet_hex
 
   // walker to clip
   logic                 trap_valid;
-  logic                 trap_ready;
+  logic [3:0]           trap_ready;
   logic                 trap_end;
   logic [4:0]           trap_error;
   logic [23:0]          trap_xl;
@@ -95,12 +96,14 @@ module hornet_hex
   logic                 fill_ready;
   logic                 fill_done;
   logic [2:0]           drop_count;
-  logic [1:0]           half_full;
+  logic                 drain_full;
   logic [9:0]           half_error;
   logic                 drain_half;
   logic                 drain_done;
   logic [BANDS*8-1:0]   drain_count;
   logic [BANDS*4-1:0]   drain_head;
+  logic [BANDS-1:0]     drain_occupied;
+  logic [BANDS-1:0]     drain_single;
   logic [255:0]         drain_next;
   logic                 window_done;
   logic [4:0]           window_error;
@@ -154,7 +157,8 @@ module hornet_hex
     .record_word0(record_word0),
     .record_word1(record_word1),
     .record_bad(record_bad),
-    .record_take(record_take)
+    .take_pair(take_pair),
+    .take_single(take_single)
   );
 
   hx_walker u_walker (
@@ -174,7 +178,8 @@ module hornet_hex
     .record_word0(record_word0),
     .record_word1(record_word1),
     .record_bad(record_bad),
-    .record_take(record_take),
+    .take_pair(take_pair),
+    .take_single(take_single),
     .stack_enable(stack_enable),
     .stack_write(stack_write),
     .stack_address(stack_address),
@@ -244,12 +249,14 @@ module hornet_hex
     .fill_ready(fill_ready),
     .fill_done(fill_done),
     .drop_count(drop_count),
-    .half_full(half_full),
+    .drain_full(drain_full),
     .half_error(half_error),
     .drain_half(drain_half),
     .drain_done(drain_done),
     .drain_count(drain_count),
     .drain_head(drain_head),
+    .drain_occupied(drain_occupied),
+    .drain_single(drain_single),
     .drain_next(drain_next),
     .bank_a_men(bank_a_men),
     .bank_a_wen(bank_a_wen),
@@ -308,12 +315,14 @@ module hornet_hex
   hx_merge u_merge (
     .clk(clk),
     .rst_n(core_rst_n),
-    .half_full(half_full),
+    .drain_full(drain_full),
     .half_error(half_error),
     .drain_half(drain_half),
     .drain_done(drain_done),
     .drain_count(drain_count),
     .drain_head(drain_head),
+    .drain_occupied(drain_occupied),
+    .drain_single(drain_single),
     .drain_next(drain_next),
     .bank_b_men(bank_b_men),
     .bank_b_ren(bank_b_ren),

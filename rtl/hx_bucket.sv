@@ -11,12 +11,14 @@ module hx_bucket
   output logic         fill_ready,
   output logic         fill_done,
   output logic [2:0]   drop_count,
-  output logic [1:0]   half_full,
+  output logic         drain_full,
   output logic [9:0]   half_error,
   input  logic         drain_half,
   input  logic         drain_done,
   output logic [hx_pkg::BANDS*8-1:0] drain_count,
   output logic [hx_pkg::BANDS*4-1:0] drain_head,
+  output logic [hx_pkg::BANDS-1:0] drain_occupied,
+  output logic [hx_pkg::BANDS-1:0] drain_single,
   output logic [255:0] drain_next,
   output logic [3:0]   bank_a_men,
   output logic [3:0]   bank_a_wen,
@@ -53,6 +55,7 @@ module hx_bucket
   // chunk tables, both halves
 
   logic             fill_half;
+  logic [1:0]       half_full;
   logic [BANDS-1:0] band_half;
   logic [BANDS-1:0] drain_band_half;
   logic [BANDS-1:0] drain_head_half;
@@ -122,6 +125,27 @@ module hx_bucket
   end
 
   // table updates
+  // occupied_next and single_next give band_count != 0 and band_count == 1
+  // after this edge, with the same writes and clears as the counts
+  logic [BANDS-1:0] occupied_next [2];
+  logic [BANDS-1:0] single_next [2];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int band = 0; band < BANDS; band++) begin
+        occupied_next[half][band] = band_count[half][band] != 8'd0;
+        single_next[half][band] = band_count[half][band] == 8'd1;
+        if (drain_done && drain_half == 1'(half)) begin
+          occupied_next[half][band] = 1'b0;
+          single_next[half][band] = 1'b0;
+        end
+        if (band_write[band] && band_half[band] == 1'(half)) begin
+          occupied_next[half][band] = 1'b1;
+          single_next[half][band] = band_count[half][band] == 8'd0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,6 +308,7 @@ module hx_bucket
     if (!rst_n) begin
       fill_half <= 1'b0;
       half_full <= 2'b00;
+      drain_full <= 1'b0;
       half_error <= 10'd0;
       overflow <= 1'b0;
       fill_done <= 1'b0;
@@ -291,6 +316,7 @@ module hx_bucket
     end else begin
       fill_half <= fill_half_next;
       half_full <= half_full_next;
+      drain_full <= half_full_next[drain_half ^ drain_done];
       fill_done <= channel_end;
       fill_ready <= !half_full_next[fill_half_next];
       // fixed halves: an indexed part-select write in the Yosys netlist simulates wrongly in Verilator
@@ -309,6 +335,20 @@ module hx_bucket
   end
 
   // drained half to the merger
+  // the merger plans from flags in flops of their own, which take the next
+  // state of the half that is drained after this edge
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_occupied <= '0;
+      drain_single <= '0;
+    end else begin
+      for (int band = 0; band < BANDS; band++) begin
+        drain_occupied[band] <= occupied_next[drain_band_half[band] ^ drain_done][band];
+        drain_single[band] <= single_next[drain_band_half[band] ^ drain_done][band];
+      end
+    end
+  end
 
   for (genvar band = 0; band < BANDS; band++) begin : g_drain_band
     assign drain_count[8*band +: 8] = band_count[drain_band_half[band]][band];

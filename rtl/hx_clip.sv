@@ -4,7 +4,7 @@ module hx_clip
   input  logic         clk,
   input  logic         rst_n,
   input  logic         trap_valid,
-  output logic         trap_ready,
+  output logic [3:0]   trap_ready,
   input  logic         trap_end,
   input  logic [4:0]   trap_error,
   input  logic [23:0]  trap_xl,
@@ -112,6 +112,7 @@ module hx_clip
   logic             stage1_end;
   logic [4:0]       stage1_error;
   logic [24:0]      stage1_bottom_offset;
+  logic             stage1_below_top;
   logic [24:0]      stage1_top_offset;
   logic [10:0]      stage1_height;
   logic [1:0]       stage1_dl;
@@ -141,6 +142,7 @@ module hx_clip
     end
     if (trap_valid && !hold[0]) begin
       stage1_bottom_offset <= {trap_yb[23], trap_yb} - {window_y0[23], window_y0};
+      stage1_below_top <= signed'(trap_yb) < signed'(win_ye);
     end
     if (trap_valid && !hold[1]) begin
       stage1_top_offset <= {trap_yb[23], trap_yb} + {14'b0, trap_height} + ~{window_y0[23], window_y0};
@@ -177,7 +179,7 @@ module hx_clip
   assign has_pieces = stage1_valid
                     && (stage1_height != 11'd0)
                     && !stage1_top_offset[24]
-                    && (signed'(stage1_bottom_offset) <= signed'(window_top));
+                    && stage1_below_top;
   assign first_shifted = band_field(stage1_bottom_offset, shift_bottom);
   assign last_shifted = band_field(stage1_top_offset, shift_top);
   assign first_band = first_own ? first_shifted : 5'd0;
@@ -225,17 +227,20 @@ module hx_clip
   logic [24:0] stage2_right_limit;
 
   // hold is stage2_any && stage2_left >= 4, worked out a cycle ahead.
-  // trap_ready is its complement in a flop of its own for the walker.
+  // trap_ready is its complement, in four flops of its own for the walker's
+  // output groups.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
-      trap_ready <= 1'b1;
+      trap_ready <= '1;
     end else begin
       for (int copy = 0; copy < HOLDS; copy++) begin
         hold[copy] <= hold[copy] ? stage2_left[4:3] != 2'd0 : span_hold;
       end
-      trap_ready <= trap_ready ? !span_hold : stage2_left[4:3] == 2'd0;
+      for (int copy = 0; copy < 4; copy++) begin
+        trap_ready[copy] <= trap_ready[copy] ? !span_hold : stage2_left[4:3] == 2'd0;
+      end
     end
   end
 

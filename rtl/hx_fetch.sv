@@ -27,7 +27,8 @@ module hx_fetch
   output logic [63:0] record_word0,
   output logic [63:0] record_word1,
   output logic [1:0]  record_bad,
-  input  logic [1:0]  record_take
+  input  logic        take_pair,
+  input  logic        take_single
 );
 
   localparam int COUNT_BITS = $clog2(FIFO_WORDS + 1);
@@ -36,8 +37,10 @@ module hx_fetch
   localparam int ROWS = FIFO_WORDS / 2;
   localparam int BURST_BITS = $clog2(MAX_BURSTS + 1);
 
-  logic flush;
+  logic       flush;
+  logic [1:0] record_take;
 
+  assign record_take = {take_pair && record_valid[1], take_single && record_valid[0]};
   assign flush = fetch_start || fetch_stop;
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'b01;
@@ -188,16 +191,27 @@ module hx_fetch
 
   // third and fourth oldest words, from the even and odd entries
   // the rows are held one-hot for the next cycle, so the read is an and-or
-  // of registered selects with no decode in front of it
+  // of registered selects with no decode in front of it. the selects for
+  // each take are made from the read index and picked by the take.
   logic [ROWS-1:0]       even_select;
   logic [ROWS-1:0]       odd_select;
   logic [64:0]           even_word;
   logic [64:0]           odd_word;
   logic [64:0]           third_word;
   logic [64:0]           fourth_word;
+  logic [INDEX_BITS-1:0] read_index_one;
+  logic [INDEX_BITS-1:0] read_index_two;
   logic [INDEX_BITS-1:0] read_index_next;
-  logic [ROW_BITS-1:0]   even_row_next;
-  logic [ROW_BITS-1:0]   odd_row_next;
+  logic [ROWS-1:0]       even_select_next;
+  logic [ROWS-1:0]       odd_select_next;
+
+  function automatic logic [ROWS-1:0] odd_row(input logic [INDEX_BITS-1:0] index);
+    odd_row = ROWS'(1) << (index[INDEX_BITS-1:1] + ROW_BITS'(1));
+  endfunction
+
+  function automatic logic [ROWS-1:0] even_row(input logic [INDEX_BITS-1:0] index);
+    even_row = ROWS'(1) << (index[INDEX_BITS-1:1] + ROW_BITS'(1) + ROW_BITS'(index[0]));
+  endfunction
 
   always_comb begin
     even_word = '0;
@@ -210,42 +224,59 @@ module hx_fetch
 
   assign third_word = read_index[0] ? odd_word : even_word;
   assign fourth_word = read_index[0] ? even_word : odd_word;
-  assign odd_row_next = read_index_next[INDEX_BITS-1:1] + ROW_BITS'(1);
-  assign even_row_next = odd_row_next + ROW_BITS'(read_index_next[0]);
+  assign read_index_one = read_index + INDEX_BITS'(1);
+  assign read_index_two = read_index + INDEX_BITS'(2);
 
-  // head registers mirror the two oldest entries
-  logic [64:0]           head0;
-  logic [64:0]           head1;
-  logic [64:0]           arriving;
-  logic [64:0]           head0_next;
-  logic [64:0]           head1_next;
-  logic [COUNT_BITS-1:0] count_next;
-  logic [4:1]            held;
-
-  assign arriving = {response_bad, response_data};
-  assign count_next = flush ? '0 : count + COUNT_BITS'(write) - COUNT_BITS'(record_take);
-
-  // record_take is 2'b01 for one word and 2'b10 for two, so each bit selects,
-  // and the fill levels are registered with the count
   always_comb begin
-    if (record_take[1]) begin
-      head0_next = held[3] ? third_word : arriving;
-      head1_next = held[4] ? fourth_word : arriving;
+    if (flush) begin
+      read_index_next = '0;
+      even_select_next = ROWS'(2);
+      odd_select_next = ROWS'(2);
+    end else if (record_take[1]) begin
+      read_index_next = read_index_two;
+      even_select_next = even_row(read_index_two);
+      odd_select_next = odd_row(read_index_two);
     end else if (record_take[0]) begin
-      head0_next = held[2] ? head1 : arriving;
-      head1_next = held[3] ? third_word : arriving;
+      read_index_next = read_index_one;
+      even_select_next = even_row(read_index_one);
+      odd_select_next = odd_row(read_index_one);
     end else begin
-      head0_next = held[1] ? head0 : arriving;
-      head1_next = held[2] ? head1 : arriving;
+      read_index_next = read_index;
+      even_select_next = even_row(read_index);
+      odd_select_next = odd_row(read_index);
     end
   end
 
-  always_ff @(posedge clk) begin
-    head0 <= head0_next;
-    head1 <= head1_next;
-  end
+  // fill levels, one set for each take
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_one;
+  logic [COUNT_BITS-1:0] count_two;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [4:1]            held_next;
 
-  assign read_index_next = flush ? '0 : read_index + INDEX_BITS'(record_take);
+  function automatic logic [4:1] levels(input logic [COUNT_BITS-1:0] words);
+    levels = {words >= 4, words >= 3, words >= 2, words >= 1};
+  endfunction
+
+  assign count_kept = count + COUNT_BITS'(write);
+  assign count_one = count_kept - COUNT_BITS'(1);
+  assign count_two = count_kept - COUNT_BITS'(2);
+
+  always_comb begin
+    if (flush) begin
+      count_next = '0;
+      held_next = '0;
+    end else if (record_take[1]) begin
+      count_next = count_two;
+      held_next = levels(count_two);
+    end else if (record_take[0]) begin
+      count_next = count_one;
+      held_next = levels(count_one);
+    end else begin
+      count_next = count_kept;
+      held_next = levels(count_kept);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,18 +285,93 @@ module hx_fetch
       read_index <= '0;
       even_select <= ROWS'(2);
       odd_select <= ROWS'(2);
-      held <= '0;
       record_valid <= '0;
     end else begin
       count <= count_next;
-      held <= {count_next >= 4, count_next >= 3, count_next >= 2, count_next >= 1};
-      record_valid <= {count_next >= 2, count_next >= 1};
+      record_valid <= held_next[2:1];
       write_index <= flush ? '0 : write_index + INDEX_BITS'(write);
       read_index <= read_index_next;
-      even_select <= ROWS'(1) << even_row_next;
-      odd_select <= ROWS'(1) << odd_row_next;
+      even_select <= even_select_next;
+      odd_select <= odd_select_next;
     end
   end
+
+  // head registers mirror the two oldest entries
+  // each eighth of the two head registers makes its own take, from a copy of
+  // the fill levels that it shares with one other eighth, so that no select
+  // drives more than 17 flops. the take is one-hot, 2'b01 for one word and
+  // 2'b10 for two.
+  localparam int PARTS = 8;
+  localparam int PART_BITS = 17;
+
+  logic [64:0] head0;
+  logic [64:0] head1;
+  logic [64:0] arriving;
+  wire  [PARTS-1:0][PART_BITS-1:0] head_part;
+  wire  [PARTS/2-1:0][4:1]          pair_held;
+
+  for (genvar pair = 0; pair < PARTS / 2; pair++) begin : g_held
+    logic [4:1] held;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= held_next;
+      end
+    end
+
+    assign pair_held[pair] = held;
+  end
+
+  assign arriving = {response_bad, response_data};
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_head
+    localparam int LOW = (part % 4) * PART_BITS;
+    localparam int WIDTH = (part % 4) == 3 ? 65 - 3 * PART_BITS : PART_BITS;
+
+    logic [4:1]       part_held;
+    logic             part_pair;
+    logic             part_single;
+    logic [WIDTH-1:0] part_word;
+    logic [WIDTH-1:0] part_next;
+
+    assign part_held = pair_held[part / 2];
+    assign part_pair = take_pair && part_held[2];
+    assign part_single = take_single && part_held[1];
+
+    if (part < 4) begin : g_first
+      always_comb begin
+        if (part_pair) begin
+          part_next = part_held[3] ? third_word[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end else if (part_single) begin
+          part_next = part_held[2] ? head1[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end else begin
+          part_next = part_held[1] ? head0[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end
+      end
+    end else begin : g_second
+      always_comb begin
+        if (part_pair) begin
+          part_next = part_held[4] ? fourth_word[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end else if (part_single) begin
+          part_next = part_held[3] ? third_word[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end else begin
+          part_next = part_held[2] ? head1[LOW +: WIDTH] : arriving[LOW +: WIDTH];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      part_word <= part_next;
+    end
+
+    assign head_part[part] = PART_BITS'(part_word);
+  end
+
+  assign head0 = {head_part[3][13:0], head_part[2], head_part[1], head_part[0]};
+  assign head1 = {head_part[7][13:0], head_part[6], head_part[5], head_part[4]};
 
   assign record_word0 = head0[63:0];
   assign record_word1 = head1[63:0];

@@ -3,12 +3,14 @@ module hx_merge
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [1:0]   half_full,
+  input  logic         drain_full,
   input  logic [9:0]   half_error,
   output logic         drain_half,
   output logic         drain_done,
   input  logic [hx_pkg::BANDS*8-1:0] drain_count,
   input  logic [hx_pkg::BANDS*4-1:0] drain_head,
+  input  logic [hx_pkg::BANDS-1:0] drain_occupied,
+  input  logic [hx_pkg::BANDS-1:0] drain_single,
   input  logic [255:0] drain_next,
   output logic [3:0]   bank_b_men,
   output logic [3:0]   bank_b_ren,
@@ -83,26 +85,6 @@ module hx_merge
     end
   endfunction
 
-  // rast_ready
-  // rast_ready arrives late and loads many flops, so it is buffered here
-  // with kit cells: one strong buffer for the read enables, window_done and
-  // three more buffers, which feed the output and issue logic.
-
-  logic       ready_pin;
-  logic [2:0] ready;
-
-  sg13g2_buf_16 u_ready (
-    .A(rast_ready),
-    .X(ready_pin)
-  );
-
-  for (genvar copy = 0; copy < 3; copy++) begin : g_ready
-    sg13g2_buf_8 u_buffer (
-      .A(ready_pin),
-      .X(ready[copy])
-    );
-  end
-
   // read plan ahead of rast_ready
 
   state_t           state;
@@ -130,10 +112,8 @@ module hx_merge
   logic [BANDS-1:0] second_select;
   logic [BANDS-1:0] rest_select;
 
-  for (genvar band = 0; band < BANDS; band++) begin : g_occupied
-    assign occupied[band] = drain_count[8*band +: 8] != 8'd0;
-    assign single[band] = drain_count[8*band +: 8] == 8'd1;
-  end
+  assign occupied = drain_occupied;
+  assign single = drain_single;
 
   assign first_select = lowest_band(occupied);
   assign second_select = second_band(occupied);
@@ -175,7 +155,7 @@ module hx_merge
   logic planning;
   logic push;
 
-  assign start = (state == IDLE) && loaded && half_full[read_half];
+  assign start = (state == IDLE) && loaded && drain_full;
   assign planning = start || (state == PLAN);
 
   // commands queue up to two deep to keep the plan independent of rast_ready
@@ -191,7 +171,7 @@ module hx_merge
   assign push = planning && (queue_count != 2'd2);
   assign head = (queue_count != 2'd0) ? queue_command[queue_read] : plan_command;
   assign head_valid = (queue_count != 2'd0) || planning;
-  assign issue = head_valid && (ready[2] || room);
+  assign issue = head_valid && (rast_ready || room);
 
   // next queue state with and without a read issued, rast_ready picks last
   typedef struct packed {
@@ -212,13 +192,17 @@ module hx_merge
   assign queue_ready = head_valid ? queue_issued : queue_held;
   assign queue_wait = (head_valid && room) ? queue_issued : queue_held;
 
+  queue_t queue_next;
+
+  assign queue_next = rast_ready ? queue_ready : queue_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       queue_read <= 1'b0;
       queue_write <= 1'b0;
     end else begin
-      {queue_count, queue_read, queue_write} <= ready[2] ? queue_ready : queue_wait;
+      {queue_count, queue_read, queue_write} <= queue_next;
     end
   end
 
@@ -231,25 +215,16 @@ module hx_merge
   end
 
   // port b
-  // each read enable is one kit gate, so that rast_ready passes a single
-  // gate to B_REN. a read issues with rast_ready, or without it while there
-  // is room.
+  // B_MEN selects the bank and B_REN lets the read happen. rast_ready meets
+  // only the last gate of B_REN, whose other input is a flop, because the pin
+  // arrives late and the west banks are far from it.
 
-  logic [3:0] read_any;
-  logic [3:0] read_room;
+  logic [BANKS-1:0] read_room;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_port_b
     assign bank_b_men[bank] = head_valid && !head.tag.empty && (head.tag.band[1:0] == 2'(bank));
-    assign read_any[bank] = bank_b_men[bank];
-    assign read_room[bank] = bank_b_men[bank] && room;
+    assign bank_b_ren[bank] = rast_ready || read_room[bank];
     assign bank_b_address[8*bank +: 8] = {address_half, head.chunk, head.entry};
-
-    sg13g2_a21o_2 u_read_enable (
-      .A1(ready_pin),
-      .A2(read_any[bank]),
-      .B1(read_room[bank]),
-      .X(bank_b_ren[bank])
-    );
   end
 
   // plan state
@@ -258,26 +233,59 @@ module hx_merge
   logic finish;
 
   assign finish_ready = (state == FINISH) && rast_valid && rast_end;
-  assign finish = finish_ready && ready[2];
+  assign finish = finish_ready && rast_ready;
 
-  // push loads some fifty plan flops and arrives late in the cycle, after
-  // half_full, so it is spread by kit buffers, one for each group of plan
-  // registers below
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = window_last ? FINISH : PLAN;
+        end
+      end
+      PLAN: begin
+        if (push && window_last) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        if (finish) begin
+          state_next = RELEASE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // push loads some fifty plan flops, so each group of plan registers below
+  // forms its own copy from flops of its own
   localparam int PUSHES = 5;
 
-  logic               push_root;
-  logic [PUSHES-1:0]  push_copy;
-
-  sg13g2_buf_8 u_push (
-    .A(push),
-    .X(push_root)
-  );
+  logic [PUSHES-1:0] push_copy;
 
   for (genvar copy = 0; copy < PUSHES; copy++) begin : g_push
-    sg13g2_buf_4 u_buffer (
-      .A(push_root),
-      .X(push_copy[copy])
-    );
+    logic planned;
+    logic waiting;
+    logic free;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        planned <= 1'b0;
+        waiting <= 1'b0;
+        free <= 1'b1;
+      end else begin
+        planned <= (start && !window_last) || (state == PLAN && !(push && window_last));
+        waiting <= (state == IDLE) && !start;
+        free <= queue_next.count != 2'd2;
+      end
+    end
+
+    assign push_copy[copy] = (planned || (waiting && drain_full)) && free;
   end
 
   // while idle the plan follows the tables of the half, which lets the first read issue in the cycle the half is full.
@@ -369,38 +377,9 @@ module hx_merge
     end else begin
       loaded <= state == IDLE;
       drain_done <= finish;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= window_last ? FINISH : PLAN;
-          end
-        end
-        PLAN: begin
-          if (push && window_last) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          if (finish) begin
-            state <= RELEASE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
-
-  // window_done's gate is a kit cell, strong enough for the long wire to
-  // the ring
-  logic window_finish;
-
-  sg13g2_and2_2 u_window_finish (
-    .A(finish_ready),
-    .B(ready_pin),
-    .X(window_finish)
-  );
 
   // window_done repeats drain_done in a flop of its own for the ring.
   // window_error loads while the end transfer waits, because rast_err holds
@@ -411,7 +390,7 @@ module hx_merge
       window_done <= 1'b0;
       window_error <= 5'd0;
     end else begin
-      window_done <= window_finish;
+      window_done <= finish;
       if (finish_ready) begin
         window_error <= rast_err;
       end
@@ -519,7 +498,7 @@ module hx_merge
   assign incoming.data = capture_lane;
 
   localparam int ITEM_BITS = $bits(item_t);
-  localparam int GROUP_BITS = 6;
+  localparam int GROUP_BITS = 4;
   localparam int GROUPS = (ITEM_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
   logic                 output_valid;
@@ -533,41 +512,65 @@ module hx_merge
   logic                 output_free;
   logic                 bypass;
 
-  // without rast_ready a read may still issue while the output, the skid and the reads in flight hold fewer than three
-  // items, so rast_valid never waits for rast_ready
-  assign room = (3'(output_valid) + 3'(skid_count) + 3'(issued_valid) + 3'(capture_valid)) < 3'd3;
+  // without rast_ready a read may still issue while the output, the skid and
+  // the reads in flight hold fewer than three items, so rast_valid never
+  // waits for rast_ready. room is kept in flops, formed for the next cycle
+  // with and without the output taken.
+  logic [2:0] items_kept;
+  logic       room_ready;
+  logic       room_wait;
+
+  assign items_kept = 3'(output_valid) + 3'(skid_count) + 3'(capture_valid) + 3'(issued_valid);
+  assign room_ready = (items_kept + 3'(head_valid) - 3'(output_valid)) < 3'd3;
+  assign room_wait = (items_kept + 3'(head_valid && room)) < 3'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= rast_ready ? room_ready : room_wait;
+    end
+  end
+
+  // a copy of room for each read enable
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_room
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_room[bank] <= 1'b1;
+      end else begin
+        read_room[bank] <= rast_ready ? room_ready : room_wait;
+      end
+    end
+  end
 
   assign bypass = skid_count == 2'd0;
   assign next_item = bypass ? incoming : skid_item[skid_read];
 
-  // the output register loads in groups of six bits. each group has its own
-  // copy of the valid flag and a kit gate that holds it while it is valid
-  // and rast_ready is low, so that rast_ready passes one gate and meets a
-  // load of seven. next_item is kept whole so that synthesis cannot fold the
-  // skid select into these enables. output_valid is one more copy, for the
-  // port and the skid.
+  // the output register loads in groups of four bits, each with its own copy
+  // of the valid flag, so that the gate where rast_ready enters a group drives
+  // only a few flops. output_valid is one more copy, for the port and the
+  // skid.
   for (genvar group = 0; group < GROUPS; group++) begin : g_output
     localparam int LOW = GROUP_BITS * group;
     localparam int WIDTH = (ITEM_BITS - LOW < GROUP_BITS) ? ITEM_BITS - LOW : GROUP_BITS;
 
-    logic             valid;
-    logic             held;
-    logic [WIDTH-1:0] bits;
+    logic                        valid;
+    (* keep *) logic             valid_hold;
+    (* keep *) logic [WIDTH-1:0] bits_hold;
+    logic [WIDTH-1:0]            bits;
 
-    sg13g2_nor2b_2 u_hold (
-      .A(ready[group * 2 / GROUPS]),
-      .B_N(valid),
-      .Y(held)
-    );
+    assign valid_hold = valid || !bypass || capture_valid;
+    assign bits_hold = valid ? bits : next_item[LOW +: WIDTH];
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid <= 1'b0;
         bits <= '0;
-      end else if (!held) begin
-        valid <= !bypass || capture_valid;
-        bits <= next_item[LOW +: WIDTH];
+      end else begin
+        valid <= rast_ready ? !bypass || capture_valid : valid_hold;
+        bits <= rast_ready ? next_item[LOW +: WIDTH] : bits_hold;
       end
     end
 
@@ -575,7 +578,7 @@ module hx_merge
   end
 
   assign output_item = output_bits;
-  assign output_free = !output_valid || ready[1];
+  assign output_free = !output_valid || rast_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

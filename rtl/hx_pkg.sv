@@ -10,7 +10,7 @@ package hx_pkg;
   localparam int STACK_FRAMES = 64;
   localparam int FIFO_WORDS = 32;
   localparam int MAX_BURSTS = 8;
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 17;
 
   // window error flags
   localparam int ERROR_DEPTH = 0;

@@ -19,7 +19,8 @@ module hx_walker
   input  logic [63:0]  record_word0,
   input  logic [63:0]  record_word1,
   input  logic [1:0]   record_bad,
-  output logic [1:0]   record_take,
+  output logic         take_pair,
+  output logic         take_single,
   output logic         stack_enable,
   output logic         stack_write,
   output logic [5:0]   stack_address,
@@ -28,7 +29,7 @@ module hx_walker
   input  logic [127:0] stack_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         trap_valid,
-  input  logic         trap_ready,
+  input  logic [3:0]   trap_ready,
   output logic         trap_end,
   output logic [4:0]   trap_error,
   output logic [23:0]  trap_xl,
@@ -74,7 +75,15 @@ module hx_walker
   logic [23:0] window_y1;
   logic [23:0] root_pointer;
   logic        root_leaf;
-  logic [24:0] window_width;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] width_low;
+  logic [12:0] height_low;
+  logic [12:0] height_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        width_carry;
+  logic        height_carry;
+  logic [7:0]  width_high;
+  logic        shift_error;
   logic        command_error;
   logic [25:0] band_height;
   logic [25:0] band_top;
@@ -82,11 +91,15 @@ module hx_walker
   logic        range_start;
 
   assign accept = cmd_valid && cmd_ready;
-  assign window_width = 25'($signed(win_x1)) - 25'($signed(win_x0));
-  assign command_error = ($signed(win_x1) <= $signed(win_x0))
-                       || ($signed(window_y1) <= $signed(win_y0))
-                       || ($signed(window_width) > 25'sd131072)
-                       || (win_shift > 4'd11);
+  // a width from 1 to 131072 leaves width - 1 in bits 16:0, and a height
+  // above zero leaves height - 1 positive. each subtract is split, and the
+  // carry of its low part is registered from the port with the command, so
+  // that the check state adds only the high parts.
+  assign width_low = {1'b0, cmd_data[64:48]} + {1'b0, ~cmd_data[16:0]};
+  assign height_low = {1'b0, cmd_data[83:72]} + {1'b0, ~cmd_data[35:24]};
+  assign width_high = {win_x1[23], win_x1[23:17]} + ~{win_x0[23], win_x0[23:17]} + 8'(width_carry);
+  assign height_high = {window_y1[23], window_y1[23:12]} + ~{win_y0[23], win_y0[23:12]} + 13'(height_carry);
+  assign command_error = (width_high != 8'd0) || height_high[12] || shift_error;
 
   // record fields
   logic [1:0]  record_kind;
@@ -116,6 +129,8 @@ module hx_walker
   logic [23:0] head_pointer;
   logic [23:0] list_pointer;
   logic [2:0]  frame_orient;
+  logic        frame_swap_x;
+  logic        frame_swap_y;
   logic [23:0] frame_x;
   logic [23:0] frame_y;
   logic [6:0]  level;
@@ -132,7 +147,8 @@ module hx_walker
   logic [100:0] push_frame;
   logic [100:0] staging;
   logic        frame_pending;
-  logic        parent_pending;
+  logic        parent_pending_x;
+  logic        parent_pending_y;
   logic        descended;
   logic        popped;
   logic        seek_child;
@@ -142,6 +158,8 @@ module hx_walker
   logic        compose_slot;
   logic        step_slot;
   logic        capture_slot;
+  logic        pitch_slot_x;
+  logic        pitch_slot_y;
 
   // transform and cull
   logic        compose;
@@ -151,6 +169,10 @@ module hx_walker
   logic        busy;
   logic        pass;
   logic        restore;
+  logic        restore_frame_x;
+  logic        restore_frame_y;
+  logic [1:0]  restore_range;
+  logic [5:0]  restore_orients;
   logic        leaf_load;
   logic [2:0]  parent_orient;
   logic [23:0] parent_x;
@@ -179,8 +201,8 @@ module hx_walker
   // orientation at the decision and its offset and ranges a cycle later, so
   // the record read in that cycle takes the offset from the element registers
   assign parent_orient = frame_orient;
-  assign parent_x = parent_pending ? element_x : frame_x;
-  assign parent_y = parent_pending ? element_y : frame_y;
+  assign parent_x = parent_pending_x ? element_x : frame_x;
+  assign parent_y = parent_pending_y ? element_y : frame_y;
 
   assign record_slot = state == RECORD;
   assign identity = state == CHECK;
@@ -193,6 +215,8 @@ module hx_walker
     .word0(record_word0),
     .word1(record_word1),
     .parent_orient(parent_orient),
+    .parent_swap_x(frame_swap_x),
+    .parent_swap_y(frame_swap_y),
     .parent_x(parent_x),
     .parent_y(parent_y),
     .win_x0(win_x0),
@@ -204,12 +228,15 @@ module hx_walker
     .compose(compose_slot),
     .identity(identity),
     .capture(capture_slot),
-    .restore(restore),
+    .restore({restore_frame_y, restore_frame_x}),
+    .restore_range(restore_range),
     .restore_orient(staging[26:24]),
+    .restore_orients(restore_orients),
     .restore_x(staging[50:27]),
     .restore_y(staging[74:51]),
     .leaf_load(leaf_load),
     .pitch_load(pitch_load),
+    .pitch_slot({pitch_slot_y, pitch_slot_x}),
     .resume(resume),
     .resume_load(resume_load),
     .resume_col(staging[88:77]),
@@ -256,6 +283,7 @@ module hx_walker
   // output stage space
   logic skid_valid;
   logic held_valid;
+  logic output_free;
 
   // walk control
   logic        idle_words;
@@ -273,15 +301,22 @@ module hx_walker
   logic        list_done;
   logic        enter_leaf;
   logic        enter_leaf_array;
+  logic        cull_pass;
 
   assign idle_words = words_stale || !record_valid[0];
-  assign record_take = take;
+  assign cull_pass = (state == CULL || state == STEP) && pass;
 
   // words are taken whenever they are there, because a fault stops the
   // stream anyway. a fault moves to the end in its own branch, so that the
   // checks reach no other control output.
-  assign take[1] = (state == RECORD || state == PITCH) && !words_stale && record_valid[1];
-  assign take[0] = (state == LEAF || (state == TRAPEZOID && !skid_valid)) && !words_stale && record_valid[0];
+  // each eighth of the fetch's head registers makes its own take from these
+  // two, so that no select has a large load. the words are stale only in the
+  // cycle of fetch_start, when the flush voids the take, or after a fault,
+  // when the state takes nothing, so words_stale needs no term here.
+  assign take_pair = state == RECORD || state == PITCH;
+  assign take_single = state == LEAF || (state == TRAPEZOID && !skid_valid);
+  assign take[1] = take_pair && record_valid[1];
+  assign take[0] = take_single && record_valid[0];
 
   always_comb begin
     state_next = state;
@@ -562,7 +597,6 @@ module hx_walker
       range_start <= 1'b0;
       words_stale <= 1'b0;
       frame_pending <= 1'b0;
-      parent_pending <= 1'b0;
       descended <= 1'b0;
       popped <= 1'b0;
       seek_child <= 1'b0;
@@ -587,10 +621,26 @@ module hx_walker
       // the head words are stale from a seek until the fetch has flushed
       words_stale <= (seek && !seek_match) || fault;
       frame_pending <= descend || restore || range_start;
-      parent_pending <= descend || restore;
       descended <= descend;
       popped <= pop;
       seek_child <= (state == CULL || state == STEP) && pass;
+    end
+  end
+
+  // the pop's loads and the new frame's offset select have copies for the
+  // transform, one for each side. pop_load always follows pop_stage.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_frame_x <= 1'b0;
+      restore_frame_y <= 1'b0;
+      parent_pending_x <= 1'b0;
+      parent_pending_y <= 1'b0;
+    end else begin
+      restore_frame_x <= state == POP_STAGE;
+      restore_frame_y <= state == POP_STAGE;
+      parent_pending_x <= descend || restore;
+      parent_pending_y <= descend || restore;
     end
   end
 
@@ -603,8 +653,17 @@ module hx_walker
   assign step_next = (state == PITCH && pitch_load && !resume) || (state == REBUILD && !busy)
                    || (state == STEP && !pass && !element_last) || state == ADVANCE;
 
+  // the pitch state's copies are decoded from its entry and its stay, to
+  // keep the cull out of them
+  logic pitch_next;
+
+  assign pitch_next = (state == RECORD && compose && kind_array) || (state == PITCH && !pitch_load && !fault);
+
+  (* keep *)
   always_ff @(posedge clk) begin
     compose_slot <= state_next == RECORD;
+    pitch_slot_x <= pitch_next;
+    pitch_slot_y <= pitch_next;
     step_slot <= step_next;
     capture_slot <= step_next || (state == RECORD && compose && kind_single);
   end
@@ -641,6 +700,9 @@ module hx_walker
       window_y1 <= cmd_data[95:72];
       root_pointer <= cmd_data[119:96];
       band_height <= 26'(BANDS) << cmd_data[123:120];
+      width_carry <= width_low[17];
+      height_carry <= height_low[12];
+      shift_error <= cmd_data[123:120] > 4'd11;
     end
     if (state == CHECK) begin
       band_top <= 26'($signed(win_y0)) + band_height;
@@ -717,14 +779,26 @@ module hx_walker
     end
   end
 
+  // the frame's swap is kept once more for each axis of the compose moves
+  (* keep *)
   always_ff @(posedge clk) begin
     if (state == CHECK) begin
       frame_orient <= '0;
-    end else if (descend) begin
+      frame_swap_x <= 1'b0;
+      frame_swap_y <= 1'b0;
+    end else if (cull_pass && !record_leaf) begin
+      // also loaded by a child at the depth limit, which ends the walk
       frame_orient <= child_orient;
+      frame_swap_x <= child_orient[2];
+      frame_swap_y <= child_orient[2];
     end else if (restore) begin
       frame_orient <= staging[26:24];
+      frame_swap_x <= staging[26];
+      frame_swap_y <= staging[26];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (frame_pending) begin
       frame_x <= element_x;
       frame_y <= element_y;
@@ -732,6 +806,9 @@ module hx_walker
   end
 
   // stack port
+  // the address matters only with the enable, so it loads in every cycle and
+  // the cull result selects it last. only a passing element or reference
+  // pushes, and every other access is a pop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stack_enable <= 1'b0;
@@ -740,11 +817,7 @@ module hx_walker
     end else begin
       stack_enable <= descend || pop;
       stack_write <= descend;
-      if (descend) begin
-        stack_address <= level[5:0];
-      end else if (pop) begin
-        stack_address <= level[5:0] - 6'd1;
-      end
+      stack_address <= cull_pass ? level[5:0] : level[5:0] - 6'd1;
     end
   end
 
@@ -764,8 +837,33 @@ module hx_walker
   assign stack_write_data = {27'd0, push_frame};
 
   // memory output is taken with no logic in front
+  (* keep *)
   always_ff @(posedge clk) begin
     staging <= stack_read_data[100:0];
+  end
+
+  // each axis of the restored ranges has its own copy of the staged
+  // orientation and of the pop's load
+  for (genvar axis = 0; axis < 2; axis++) begin : g_restore
+    logic [2:0] orient;
+    logic       load;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      orient <= stack_read_data[26:24];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= state == POP_STAGE;
+      end
+    end
+
+    assign restore_orients[3 * axis +: 3] = orient;
+    assign restore_range[axis] = load;
   end
 
   // trapezoid pipeline and output skid
@@ -774,28 +872,12 @@ module hx_walker
   logic [1:0]  held_dl;
   logic [1:0]  held_dr;
   logic        held_move;
-  logic        output_free;
-  logic        skid_load;
-  logic [23:0] shown_xl;
-  logic [23:0] shown_xr;
-  logic [23:0] shown_yb;
   logic        skid_end;
-  logic [23:0] skid_xl;
-  logic [23:0] skid_xr;
-  logic [23:0] skid_yb;
-  logic [10:0] skid_height;
-  logic [1:0]  skid_dl;
-  logic [1:0]  skid_dr;
 
-  assign output_free = !trap_valid || trap_ready;
-  assign shown_xl = held_end ? 24'd0 : map_xl;
-  assign shown_xr = held_end ? 24'd0 : map_xr;
-  assign shown_yb = held_end ? 24'd0 : map_yb;
+  assign output_free = !trap_valid || trap_ready[0];
   assign held_move = held_valid && (output_free || !skid_valid);
-  // the held beat goes to the skid when the output stalls with the skid
-  // empty, or when the output takes the skid's beat
-  assign skid_load = held_valid && (skid_valid ? output_free : !output_free);
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
@@ -819,7 +901,7 @@ module hx_walker
       if (output_free) begin
         trap_end <= skid_valid ? skid_end : held_end;
       end
-      if (skid_load) begin
+      if (held_valid && (skid_valid ? output_free : !output_free)) begin
         skid_end <= held_end;
       end
     end
@@ -836,31 +918,77 @@ module hx_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      trap_xl <= skid_xl;
-      trap_xr <= skid_xr;
-      trap_yb <= skid_yb;
-      trap_height <= skid_height;
-      trap_dl <= skid_dl;
-      trap_dr <= skid_dr;
-    end else if (output_free) begin
-      trap_xl <= shown_xl;
-      trap_xr <= shown_xr;
-      trap_yb <= shown_yb;
-      trap_height <= held_height;
-      trap_dl <= held_dl;
-      trap_dr <= held_dr;
+  // the output and skid registers are split in four groups (xl, xr, yb and
+  // the rest). each group has its own copies of the handshake flops and its
+  // own trap_ready flop in the clipper, so no control flop drives more than
+  // one group.
+  logic [86:0] held_beat;
+  logic [86:0] output_beat;
+
+  assign held_beat = {map_xl, map_xr, map_yb, held_height, held_dl, held_dr};
+
+  for (genvar group = 0; group < 4; group++) begin : g_output
+    localparam int LOW = group == 3 ? 0 : 63 - 24 * group;
+    localparam int WIDTH = group == 3 ? 15 : 24;
+
+    logic             group_valid;
+    logic             group_skid;
+    logic             group_free;
+    logic [WIDTH-1:0] group_shown;
+    logic [WIDTH-1:0] group_output;
+    logic [WIDTH-1:0] group_skid_data;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_valid <= 1'b0;
+        group_skid <= 1'b0;
+      end else if (output_free) begin
+        group_valid <= skid_valid || held_valid;
+        group_skid <= skid_valid && held_valid;
+      end else if (held_valid) begin
+        group_skid <= 1'b1;
+      end
     end
-    if (skid_load) begin
-      skid_xl <= shown_xl;
-      skid_xr <= shown_xr;
-      skid_yb <= shown_yb;
-      skid_height <= held_height;
-      skid_dl <= held_dl;
-      skid_dr <= held_dr;
+
+    assign group_free = !group_valid || trap_ready[group];
+
+    // the end marker's fields are loaded as zero, and its coordinates are
+    // cleared here
+    if (group == 3) begin : g_fields
+      assign group_shown = held_beat[LOW +: WIDTH];
+    end else begin : g_coordinate
+      logic group_end;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group_end <= 1'b0;
+        end else if (trap_push || end_push) begin
+          group_end <= end_push;
+        end
+      end
+
+      assign group_shown = group_end ? 24'd0 : held_beat[LOW +: WIDTH];
     end
+
+    // the held beat goes to the skid when the output stalls with the skid
+    // empty, or when the output takes the skid's beat
+    always_ff @(posedge clk) begin
+      if (group_free && group_skid) begin
+        group_output <= group_skid_data;
+      end else if (group_free) begin
+        group_output <= group_shown;
+      end
+      if (held_valid && (group_skid ? group_free : !group_free)) begin
+        group_skid_data <= group_shown;
+      end
+    end
+
+    assign output_beat[LOW +: WIDTH] = group_output;
   end
+
+  assign {trap_xl, trap_xr, trap_yb, trap_height, trap_dl, trap_dr} = output_beat;
 
   assign trap_error = error_flags;
 

@@ -240,13 +240,11 @@ def check_pins(design, settings):
 def check_layers(design, layer_faults):
     faults = list(layer_faults)
     layers = design["signal_route_layers"]
-    if "wired" in layers:
-        faults.append("the database holds detailed wires, whose layers this dump does not read")
     for layer in layers:
-        if layer != "wired" and metal_level(layer) > TOP_SIGNAL_LAYER:
+        if metal_level(layer) > TOP_SIGNAL_LAYER:
             faults.append(f"signal route on {layer}")
-    routed = ", ".join(sorted(l for l in layers if l != "wired")) or "none yet"
-    return faults, f"signal pins on Metal5 or below, route guides on {routed}"
+    routed = ", ".join(sorted(layers)) or "none yet"
+    return faults, f"signal pins on Metal5 or below, signal routes on {routed}"
 
 
 def check_scan(design):
@@ -288,6 +286,8 @@ def check_chains(scan):
         lengths.append(len(chain))
         if len(chain) > MAX_CHAIN:
             faults.append(f"chain from {sources[head]} holds {len(chain)} flops")
+        if "first_stage" in chain[-1]:
+            faults.append(f"chain from {sources[head]} ends on the synchronizer stage {chain[-1]}")
         mixed = sorted({clocks[name] for name in chain})
         if len(mixed) > 1:
             faults.append(f"chain from {sources[head]} mixes {', '.join(mixed)}")

@@ -1,10 +1,14 @@
-include = "signoff/hornet_hex.limits.toml"
+include = ["signoff/hornet_hex.limits.toml", "signoff/hornet_hex.power.toml"]
 design = "design.json"
 
+# the flow's build folder; another run is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # modes, func first as the main one
 [[mode]]

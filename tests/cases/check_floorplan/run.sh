@@ -48,10 +48,13 @@ check square "$work/square.mk" "$work/real.json"
 expect real square settings
 
 # stitched copies of the dump, within the chain rules and against them
-python3 tests/cases/check_floorplan/chains.py "$work/real.json" "$work/stitched.json" "$work/mixed.json"
+python3 tests/cases/check_floorplan/chains.py "$work/real.json" "$work/stitched.json" "$work/mixed.json" \
+  "$work/ending.json"
 check stitched flow/flow.mk "$work/stitched.json"
 check mixed flow/flow.mk "$work/mixed.json"
+check ending flow/flow.mk "$work/ending.json"
 expect stitched mixed chains
+expect stitched ending chains
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -1,0 +1,53 @@
+source flow/common.tcl
+source flow/timing_report.tcl
+
+read_db $::env(BUILD)/3_place.odb
+load_liberty
+load_timing
+
+# clock tree
+# the kit's fanout limit of 8 binds the leaves, and the root and trunk get
+# buffers every CTS_BUF_DISTANCE so that no trunk wire runs the width of the
+# core unbuffered
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -placement
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+
+write_stage 4_cts
+
+# reports with the constraints as written
+set summary [open $::env(BUILD)/reports/4_cts_timing.rpt w]
+load_constraints
+report_clock_skew -setup >> $::env(BUILD)/reports/4_cts_skew.rpt
+report_clock_min_period >> $::env(BUILD)/reports/4_cts_skew.rpt
+report_timing_summary $summary "cts $::env(PERIOD) ns"
+set ::env(PERIOD) $::env(ECO_PERIOD)
+load_constraints
+report_timing_summary $summary "cts $::env(ECO_PERIOD) ns"
+close $summary

@@ -1,0 +1,50 @@
+.PHONY: final views
+
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
+
+VIEWS := $(BUILD)/views
+views: $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc _slow.spef _typ.spef _fast.spef _slow.lib _typ.lib _fast.lib)
+
+# the signal via check can be switched off, with SIGNAL_VIA_CHECK=off, only
+# for a database that has no signal routing yet
+SIGNAL_VIA_CHECK ?= on
+
+.PRECIOUS: $(BUILD)/6_extract_%.hash $(BUILD)/6_model_%.hash
+
+$(BUILD)/6_final.hash: $(BUILD)/5_route.odb FORCE
+	$(call stamp,flow/final.tcl flow/common.tcl $<,"$$(openroad -version)")
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.hash
+	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
+
+$(BUILD)/6_final_gds.hash: $(BUILD)/6_final.def FORCE
+	$(call stamp,flow/gds.py $<,"$$(klayout -v)" $(SIGNAL_VIA_CHECK) $(GDS_FILES) $(LAYER_MAP) $(KLAYOUT_TECH))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.hash
+	$(call run_stage,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
+	  --tech $(KLAYOUT_TECH) --map $(LAYER_MAP) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(GDS_FILES) --out $@ $(if $(filter off,$(SIGNAL_VIA_CHECK)),--no-via-check),6_final_gds)
+
+# views, each corner in a session of its own
+$(BUILD)/6_extract_%.hash: $(BUILD)/6_final.odb FORCE
+	$(call stamp,flow/extract.tcl flow/common.tcl $<,"$$(openroad -version)" $*)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/6_extract_%.hash
+	@mkdir -p $(@D)
+	$(call run_stage,CORNER=$* $(OPENROAD) flow/extract.tcl,6_extract_$*)
+
+$(BUILD)/6_abstract.hash: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef FORCE
+	$(call stamp,flow/abstract.tcl flow/common.tcl $(SDC_FILE) $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef,"$$(openroad -version)")
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(BUILD)/6_model.sdc &: $(BUILD)/6_abstract.hash
+	$(call run_stage,$(OPENROAD) flow/abstract.tcl,6_abstract)
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/6_model_%.hash: $(BUILD)/6_model.sdc $(VIEWS)/$(DESIGN)_%.spef FORCE
+	$(call stamp,flow/timing_model.tcl flow/common.tcl $(BUILD)/6_final.odb $(BUILD)/6_model.sdc $(VIEWS)/$(DESIGN)_$*.spef,"$$(openroad -version)" $*)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_model_%.hash
+	$(call run_stage,CORNER=$* $(OPENROAD) flow/timing_model.tcl,6_model_$*)
