@@ -8,7 +8,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_DB ?= $(BUILD)/3_place.odb
 
-.PHONY: all synth floorplan global-place place cts grt route feed-points images \
+.PHONY: all synth floorplan global-place place cts grt route feed-points images layout-image \
   scan-shift scan-shift-selftest xcheck xcheck-selftest signoff ci-flow check-floorplan \
   check-floorplan-selftest clean-flow FORCE
 
@@ -83,6 +83,10 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 # pictures of the global route, drawn without a display
 images: $(BUILD)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl
+
+# the routed layout, drawn without a display
+layout-image: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 
 # the CI subset stops after global placement
 ci-flow: $(BUILD)/3_1_global_place.odb

@@ -1,11 +1,10 @@
 Plan review
 ===========
 
-The plan was reviewed before design work by people who had only the
-requirements and the plan. They worked concrete cases through it and reported
-faults that they could show. The plan was then fixed. A second reading of the
-plan and requirements later found six more cases (C1 to C6), which were
-settled in the specification before the RTL was written.
+The plan was reviewed before design work by working concrete cases through
+it, and every fault that a case could show was fixed in the plan. A second
+reading of the plan and requirements later found six more cases (C1 to C6),
+which were settled in the specification before the RTL was written.
 
 Each row names the failing case, its severity, the fix, and the testbench run
 or flow run that covers it. Bench runs are named by their plusargs

@@ -77,8 +77,10 @@ Scan
 Scan uses mux-D flops with asynchronous reset and integrated clock gates
 whose test enable is ``scan_en``. In shift, ``scan_mode`` and ``scan_en`` are
 high, both resets are held high, and both clocks run at 50 ns (20 MHz).
-Chains never mix the two clock domains; each chain's input and output are
-pins ``scan_in[i]`` and ``scan_out[i]`` on the south edge.
+There are 17 chains. Chains 0 to 15 hold the ``clk`` flops, 475 or 476
+each, and chain 16 the 97 ``ring_clk`` flops. Each chain's input and output
+are the pins ``scan_in[i]`` and ``scan_out[i]`` on the south edge, and no
+chain mixes the two clock domains. A full load takes 476 shift cycles.
 
 Pins and layers
 ---------------

@@ -684,15 +684,19 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 3:2 at 52% utilization, where
-utilization is the standard-cell area plus the macro area over the core area.
-The floorplan script measures the cell area of the netlist after scan replace
-and sizes the core from it, rounding the width to the 0.48 um site and the
-height to the 3.78 um row. With 697,002 um\ :sup:`2` of cells after scan
-replace and 871,111 um\ :sup:`2` of macros (run r01), the core is
-2126.88 x 1417.50 um and the die 2147.04 x 1440.18 um. The margin of 10.08 um
-in x and 11.34 um in y holds only the pin escapes, because the TopMetal1 straps
-are the supply pins and no core ring is needed. The outline is fixed at RTL
-freeze from the routed cell area.
+utilization is the standard-cell area plus the macro area over the core area,
+with the cells counted on the routed database without fillers. The outline
+is frozen with the RTL. Run r12 on the RTL before the last timing changes
+had 978,453 um\ :sup:`2` of cells after the clock tree, and the change to
+the delay-oriented mapping and a setup margin of 0.3 ns added about 6% at
+placement (run r13). With an expected 1,050,000 um\ :sup:`2` of
+routed cells and 871,111 um\ :sup:`2` of macros the core is 2353.92 x
+1568.70 um (aspect 1.5006) and the die 2374.08 x 1591.38 um, 3,778,063
+um\ :sup:`2`. The width is a whole number of 0.48 um sites and the height
+of 3.78 um rows. The margin of 10.08 um in x and 11.34 um in y holds only
+the pin escapes, because the TopMetal1 straps are the supply pins and no
+core ring is needed. Before the freeze the core was sized from the cell
+area after scan replace (run r01: 2126.88 x 1417.50 um).
 
 The ten macros block Metal1 to Metal4 and have every signal pin on one long
 edge, so each pair faces across a channel that is entered only at its ends:

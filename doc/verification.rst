@@ -438,7 +438,13 @@ Limits
 ------
 
 The bench does not reach the code below, or cannot see a change in it at
-the ports, for the reasons given.
+the ports, for the reasons given. The last three rows are the mutants that
+survive on the frozen RTL (29 of 30 and 18 of 20 caught). Each was compared,
+with a scratch harness that is not kept,
+in lockstep against the unchanged RTL over the eleven bench runs and 290
+more seeded runs, with every output compared at both edges of both clocks,
+and no output differed. The mutant tool's own proofs of them stopped at
+their time limit.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +476,25 @@ the ports, for the reasons given.
      - No state code leads there.
    * - ``hx_ring``, ``DROPS`` saturating
      - It needs 2\ :sup:`32` - 1 dropped pieces.
+   * - ``hx_walker``, ``g_output[1]`` (``xr``): ``group_end`` clearing the
+       end marker's coordinate
+     - The clipper loads an end beat into its stage 1 data registers with
+       ``stage1_valid`` low, so the coordinate reaches only data registers
+       that the next trapezoid overwrites and bank write data while
+       ``A_MEN`` is low. ``hold`` and ``trap_ready`` do not depend on it.
+   * - ``hx_clip``, stage 3 ``is_first`` of bank 3 without a reset
+     - The register loads from its input at every edge, so it can differ
+       only while the core is in reset. The three stage 3 data registers
+       that it drives carry no valid piece in the first cycle after reset.
+   * - ``hx_walker``, ``g_output[2]`` (``yb``): ``group_valid`` without the
+       skid term
+     - It differs only when the output takes a beat from the skid while the
+       held register is empty and the clipper stalls in the next cycle. The
+       held register still holds that beat, because the walker cannot push
+       while the skid is full, and with 8 bands the clipper never stalls two
+       cycles in a row, so the reload comes at most three cycles after the
+       beat left. ``element_y`` changes four cycles after that point at the
+       earliest. The margin is one cycle and holds for ``BANDS`` = 8 only.
 
 Readings of the specification
 -----------------------------

@@ -119,6 +119,14 @@ foreach net [$block getNets] {
     }
   }
 }
+set routed false
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed true
+    break
+  }
+}
+puts $out "\"routed\": $routed,"
 set layer_names {}
 foreach layer [dict keys $wire_layers] {
   lappend layer_names [quote $layer]

@@ -23,7 +23,7 @@ export DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # synthesis
 export SYNTH_DELAY := 7200
-export SYNTH_ABC_SCRIPT := strash dch map,{D} topo stime,-p upsize,{D} dnsize,{D} stime,-p
+export SYNTH_ABC_SCRIPT := strash dch map,-B,0.9 topo stime,-c buffer,-c upsize,-c dnsize,-c
 export NETLIST ?= $(BUILD)/1_synth.v
 export SDC_FILE ?= constraints/hornet_hex.sdc
 export SDC_MODE := func
@@ -34,8 +34,8 @@ export ECO_PERIOD := 7.2
 export SITE := CoreSite
 export CORE_UTILIZATION := 52
 export CORE_ASPECT := 1.5
-export CORE_WIDTH :=
-export CORE_HEIGHT :=
+export CORE_WIDTH := 2353.92
+export CORE_HEIGHT := 1568.70
 export CORE_MARGIN_X := 10.08
 export CORE_MARGIN_Y := 11.34
 export TRACK_PITCH_X := 0.48
@@ -43,9 +43,9 @@ export TRACK_PITCH_Y := 0.42
 
 # macros
 export BANK_CHANNEL := 80
-export CENTRE_CHANNEL := 160
-export COLUMN_GAP := 80
-export EAST_STRIP := 60
+export CENTRE_CHANNEL := 200
+export COLUMN_GAP := 140
+export EAST_STRIP := 100
 export STACK_CHANNEL := 80
 export STACK_WEST_GAP := 40
 export MACRO_HALO := 4
@@ -72,7 +72,7 @@ export TOP_STRAP_OFFSET := 37.8
 export PLACE_DENSITY := 0.60
 export PLACE_TIMING_DRIVEN := 0
 export TIE_SEPARATION := 5
-export SETUP_MARGIN := 0.0
+export SETUP_MARGIN := 0.3
 export HOLD_MARGIN := 0.03
 
 # clock tree

@@ -32,16 +32,17 @@ tee -variable messages [list global_route -allow_congestion \
 set overflow [route_overflow $messages]
 
 # hold and slew with routed parasitics
-# the incremental route keeps going past overflow, as the first one does, so
-# that the congestion report shows where it is
+# the repairs work on the routed estimate, and only the nets that they and
+# legalization touch are routed again
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {fanout capacitance} \
-    > $::env(BUILD)/reports/5_1_grt_hold_$corner.rpt
-}
-global_route -start_incremental -allow_congestion
 repair_design
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental -allow_congestion
 detailed_placement
 tee -variable messages [list global_route -end_incremental -allow_congestion -verbose]
 if {[catch {route_overflow $messages} after_repair] == 0} {
@@ -56,6 +57,10 @@ global_connect
 check_supply_pins
 estimate_parasitics -global_routing
 
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -fields {fanout capacitance} \
+    > $::env(BUILD)/reports/5_1_grt_hold_$corner.rpt
+}
 set summary [open $::env(BUILD)/reports/5_1_grt.rpt w]
 puts $summary "overflow total [lindex $overflow 0], largest in one gcell [lindex $overflow 1] horizontal and [lindex $overflow 2] vertical"
 report_timing_summary $summary "grt $::env(PERIOD) ns"

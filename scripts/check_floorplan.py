@@ -8,6 +8,9 @@ PLAN_UTILIZATION = 52.0
 # the plan counts the routed cells; repair and tie cells added up to this
 # placement may lift the figure by this many points before the outline is refit
 UTILIZATION_TOLERANCE = 6.0
+# the routed cell area sets the frozen outline, so the routed database comes
+# within this many points of the plan
+ROUTED_TOLERANCE = 1.0
 PLAN_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
 MAX_CHAIN = 512
@@ -322,11 +325,24 @@ def main():
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in design["macros"])
     utilization = 100 * (cell_area + macro_area) / (width * height)
     faults = []
-    if not PLAN_UTILIZATION - 1.0 <= utilization <= PLAN_UTILIZATION + UTILIZATION_TOLERANCE:
+    detail = f"{utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, core {width:.2f} x {height:.2f} um)"
+    frozen = settings.get("CORE_WIDTH", "") != "" and settings.get("CORE_HEIGHT", "") != ""
+    skip = None
+    if frozen and (abs(width - number(settings, "CORE_WIDTH")) > 0.01 or
+                   abs(height - number(settings, "CORE_HEIGHT")) > 0.01):
+        faults.append(f"core {width:.2f} x {height:.2f} um, frozen outline "
+                      f"{settings['CORE_WIDTH']} x {settings['CORE_HEIGHT']} um")
+    if design.get("routed"):
+        if abs(utilization - PLAN_UTILIZATION) > ROUTED_TOLERANCE:
+            faults.append(f"utilization {utilization:.2f}% on the routed database, plan {PLAN_UTILIZATION:g}% "
+                          f"(within {ROUTED_TOLERANCE:g} points)")
+    elif frozen:
+        if not faults:
+            skip = f"{detail}; judged on the routed database, the outline is frozen"
+    elif not PLAN_UTILIZATION - 1.0 <= utilization <= PLAN_UTILIZATION + UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.2f}%, plan {PLAN_UTILIZATION:g}% "
                       f"(-1 to +{UTILIZATION_TOLERANCE:g} points)")
-    report.item("utilization", faults, f"{utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
-                                       f"core {width:.2f} x {height:.2f} um)")
+    report.item("utilization", faults, detail, skip)
 
     aspect = width / height
     report.item("aspect", [f"core aspect {aspect:.4f}, plan 1.5"] if abs(aspect - PLAN_ASPECT) > ASPECT_TOLERANCE

@@ -47,6 +47,17 @@ sed 's/^export CORE_ASPECT := .*/export CORE_ASPECT := 1.0/' flow/flow.mk > "$wo
 check square "$work/square.mk" "$work/real.json"
 expect real square settings
 
+# settings with another frozen outline than the database's
+sed 's/^export CORE_WIDTH := .*/export CORE_WIDTH := 2000.00/' flow/flow.mk > "$work/outline.mk"
+check outline "$work/outline.mk" "$work/real.json"
+if [[ $(state outline utilization) == FAIL ]]; then
+  echo "selftest outline: utilization fails on an outline other than the frozen one"
+  passed=$((passed + 1))
+else
+  echo "selftest outline: utilization gave '$(state outline utilization)' on an outline other than the frozen one"
+  failed=$((failed + 1))
+fi
+
 # stitched copies of the dump, within the chain rules and against them
 python3 tests/cases/check_floorplan/chains.py "$work/real.json" "$work/stitched.json" "$work/mixed.json" \
   "$work/ending.json"
