@@ -89,6 +89,8 @@ export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 5
 
 # detailed route
+# the router alone scales past the thread count of the other stages
+export ROUTE_THREADS := 12
 export DETAIL_ROUTE_LAYERS := Metal1 Metal5
 export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 

@@ -50,7 +50,11 @@ if {[catch {route_overflow $messages} after_repair] == 0} {
 }
 
 # antennas
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+# each round routes the repaired nets again incrementally, which took over
+# 25 minutes a round here, so the detailed-route stage can take them instead
+if {$::env(ANTENNA_ITERATIONS) > 0} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+}
 check_placement -verbose
 check_macros
 global_connect

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(BUILD)/5_1_grt.odb
 

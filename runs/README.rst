@@ -1,14 +1,14 @@
 Runs
 ====
 
-Every run below is of the full RTL through ``make``, on 6 threads. The RTL
+Every run below is of the full RTL through ``make``, on 6 threads (r13 on
+4, and detailed routing on 12). The RTL
 was still being completed while these runs were made, so the netlist grew
 between some of them (40,165 cells at synthesis in r05 and r06, 46,864 in
 r07, 44,584 in r08 and r08b, 45,348 in r09, 45,309 in r10). Timing
 is at the slow corner and 7.5 ns unless the column says otherwise, with
 ideal clocks and placement parasitics. Hold is the worst of the slow and
-fast corners. No run has reached detailed routing, so there is no DRC
-count yet. Area is the standard-cell area of the placed database, macros
+fast corners. From r12 on, timing after the tree is with propagated clocks. Area is the standard-cell area of the placed database, macros
 excluded.
 
 .. list-table::
@@ -126,6 +126,22 @@ excluded.
      - 1325
      -
      - 876,342 um2
+   * - r12
+     - global-route repairs, stopped
+     - after the tree -0.028 ns (7.2 ns: -0.328)
+     - 
+     - +0.030 ns after the tree, -1.196 ns at global route
+     - 1
+     -
+     - 978,453 um2 after the tree
+   * - r13
+     - place, mapping trials
+     - +0.297 ns (7.2 ns: -0.003)
+     - 0 (7.2 ns: -0.005)
+     - +0.031 ns
+     -
+     -
+     - 933,044 um2
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
