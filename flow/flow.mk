@@ -86,7 +86,7 @@ export CTS_BUF_DISTANCE := 100
 export ROUTE_LAYERS := Metal2-Metal5
 export ROUTE_ADJUSTMENT := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL := sg13g2_antennanp
-export ANTENNA_ITERATIONS := 5
+export ANTENNA_ITERATIONS := 0
 
 # detailed route
 # the router alone scales past the thread count of the other stages

@@ -53,7 +53,7 @@ if {[catch {route_overflow $messages} after_repair] == 0} {
 # each round routes the repaired nets again incrementally, which took over
 # 25 minutes a round here, so the detailed-route stage can take them instead
 if {$::env(ANTENNA_ITERATIONS) > 0} {
-  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -allow_congestion
 }
 check_placement -verbose
 check_macros
