@@ -73,7 +73,11 @@ First review
      - Bank channels and column gap of about 80 um, centre channel of about
        160 um; banks 0 and 1 read out of their west ends, banks 2 and 3 out
        of their east ends.
-     - global-route congestion map of the first placement (``runs/``)
+     - global-route congestion map of the first placement (``runs/``);
+       r14 (``runs/r14_frozen.rst``) with a 140 um column gap, a 200 um
+       centre channel and Metal2 and Metal3 derated by 30%: 2 overflows
+       after global route and 5 after the repairs, so the rule of no
+       overflow before detailed routing is missed by 5 gcells
    * - R7
      - A ring reset just before the core samples the request clears address
        and data under it; a core reset with the request high lets a
@@ -93,7 +97,9 @@ First review
        shift holds both resets inactive; the reset crossing is listed for
        ``func`` only.
      - ``+test=ring_reset`` (both reset bypasses with ``scan_mode`` high);
-       a scan shift simulation through every chain once chains are stitched
+       ``scripts/scan_shift.py`` through every chain of the placed and
+       routed netlists, with zeros at every synchronizer position, and its
+       self-test with the bypass removed
    * - R9
      - Eight bursts outstanding at a core reset; if the interconnect still
        returns them, the first beats after the reset are taken as the root

@@ -91,7 +91,8 @@ export ANTENNA_ITERATIONS := 0
 # detailed route
 # the router alone scales past the thread count of the other stages
 export ROUTE_THREADS := 12
-export DETAIL_ROUTE_LAYERS := Metal1 Metal5
+export DETAIL_ROUTE_END_ITERATION :=
+export ANTENNA_ROUTE_ROUNDS := 2
 export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 
 # final and views

@@ -19,14 +19,19 @@ proc route_violations {messages} {
   return $violations
 }
 
-lassign $::env(DETAIL_ROUTE_LAYERS) bottom top
-set route_options [list -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set route_options [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+
+# a trial stops the router after a few rounds, to see every class of
+# sign-off violation on a database that is not yet clean
+if {$::env(DETAIL_ROUTE_END_ITERATION) ne ""} {
+  lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_END_ITERATION)
+}
 tee -variable messages [list detailed_route {*}$route_options]
 set violations [route_violations $messages]
 
 # antennas left by the routed wires, repaired and routed again
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
   if {[check_antennas -report_file $::env(BUILD)/reports/5_route_antenna_$round.rpt] == 0} {
     break
   }
@@ -36,12 +41,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 set antennas [check_antennas -report_file $::env(BUILD)/reports/5_route_antenna.rpt]
 
-# a route that ends with violations fails the stage, and the database is
-# kept beside the report for a look at them
+# violations left by the router are reported, not fatal, so that the
+# database goes on to sign-off and the checks there count them
 write_stage 5_route
 set summary [open $::env(BUILD)/reports/5_route.rpt w]
 puts $summary "detailed route violations $violations, antenna violations $antennas"
 close $summary
-if {$violations > 0 || $antennas > 0} {
-  error "detailed route: $violations violations and $antennas antenna nets left"
-}

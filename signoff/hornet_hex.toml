@@ -1,6 +1,10 @@
 include = ["signoff/hornet_hex.limits.toml", "signoff/hornet_hex.power.toml"]
 design = "design.json"
 
+# the time-outs are tripled for 62,000 cells, ten macros and 3.8 mm2 of
+# die, so that the decks and the gate-level runs are not cut short
+patience = 3
+
 # the flow's build folder; another run is judged with -D build=FOLDER
 [vars]
 build = "build/flow"
@@ -48,12 +52,13 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# the chain ends get 40% of the tester period each way, as the command port
-# does. 20 ns covers a route from the south edge to any chain end and leaves
-# the tester the rest of the cycle for its own skew.
+# the chain ends get 40% of the period each way, as the command port does.
+# In shift 20 ns covers a route from the south edge to any chain end and
+# leaves the tester the rest of the cycle for its own skew; in func the
+# ports are idle and keep the same share of the core period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
