@@ -90,12 +90,30 @@ port_budget clk 0.65 {rast_ready} \
 # register ring
 port_budget ring_clk 0.50 {ring_in_valid ring_in_data*} {ring_out_valid ring_out_data*}
 
-# scan chains, on clk because both clocks share one edge in shift
-port_budget clk 0.40 {scan_in*} {scan_out*}
+# scan chains, each on the clock of its flops; the last chain holds the
+# ring_clk flops
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+port_budget clk 0.40 $core_scan_in $core_scan_out
+port_budget ring_clk 0.40 [list "scan_in\[$ring_chain\]"] [list "scan_out\[$ring_chain\]"]
 
 # asynchronous inputs and crossings
-# in shift both resets are held and both clocks come from one tester edge, so
-# these bounds belong to the functional mode only
+# in shift both resets are held, so the reset bounds belong to the
+# functional mode only
+if {$mode eq "shift"} {
+  # no chain mixes the two clocks, and the functional paths between them are
+  # captured in func, so in shift they keep a bound of one period and no
+  # hold check between the two trees
+  set_max_delay -ignore_clock_latency $period -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
 if {$mode eq "func"} {
   # rst_n asserts asynchronously and is released through u_reset_core, so it
   # gets a bound instead of recovery and removal against clk

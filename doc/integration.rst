@@ -80,7 +80,9 @@ high, both resets are held high, and both clocks run at 50 ns (20 MHz).
 There are 17 chains. Chains 0 to 15 hold the ``clk`` flops, 475 or 476
 each, and chain 16 the 97 ``ring_clk`` flops. Each chain's input and output
 are the pins ``scan_in[i]`` and ``scan_out[i]`` on the south edge, and no
-chain mixes the two clock domains. A full load takes 476 shift cycles.
+chain mixes the two clock domains. A full load takes 476 shift cycles. The
+ends of chains 0 to 15 are timed against ``clk`` and those of chain 16
+against ``ring_clk``, each with 40% of the period outside the block.
 
 Pins and layers
 ---------------

@@ -801,15 +801,18 @@ enable left free, which gives the shift paths their hold repair as well.
 Routing
 -------
 
-Signals route on Metal2 to Metal5 in global routing and Metal1 to Metal5 in
-detailed routing. The global router derates Metal2 and Metal3 by 30% and
-Metal4 and Metal5 by 10%, to leave the detailed router room for pin access
-and vias. With Metal2 derated by 65%, as first tried, every run overflowed
-by some thousand gcells, nearly all of them on nets forced across the bank
-macros, which block Metal1 to Metal3 and most of Metal4. Hold and slew are
-repaired again with global-route parasitics, antennas are repaired with
-``sg13g2_antennanp`` before and after detailed routing, and filler cells
-without decap fill the rows before detailed routing.
+Signals route on Metal2 to Metal5, and the detailed router reaches the cell
+pins on Metal1 through vias. The global router derates Metal2 and Metal3 by
+30% and Metal4 and Metal5 by 10%. With Metal2 derated by 65%, as in r10 and
+r11, global routing overflowed by 5,656 and 1,325 gcells, nearly all on nets
+forced across the bank macros, which block Metal1 to Metal3 and most of
+Metal4; with 30% it ends with 1 or 2 (r12, r14). Slew and hold are repaired
+again with global-route parasitics, and only the nets that the repairs and
+legalization touch are routed again. Filler cells without decap fill the
+rows before detailed routing. Antennas are repaired after detailed routing
+with ``sg13g2_antennanp`` diodes and a second detailed route, because an
+antenna round at global route spent over 25 minutes in its incremental
+route and then stopped on congestion (r14).
 
 Timing budgets
 --------------

@@ -142,6 +142,14 @@ excluded.
      -
      -
      - 933,044 um2
+   * - r14
+     - GDS and sign-off, route stopped after four rounds
+     - after the tree +0.133 ns (7.2 ns: -0.047); sign-off -3.469 ns
+     - sign-off -108.1 ns
+     - after the tree +0.028 ns; sign-off -0.255 ns
+     - 2 (5 after repair)
+     - 500 router violations
+     - 1,047,346 um2 routed
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its

@@ -44,4 +44,23 @@ endpoints (fast corner, -0.300 ns before). The first run of this stage in
 first antenna round, and stopped with GRT-0232 (congestion too high) in the
 second. Antennas are now repaired only in the detailed-route stage.
 
-@@ROUTE@@
+Detailed routing was stopped after four rounds for this first whole
+sign-off run (``DETAIL_ROUTE_END_ITERATION=3``, ``ANTENNA_ROUTE_ROUNDS=0``, 46
+minutes on 12 threads): the violations went 28,368, 11,480, 10,269 and 500,
+nearly all shorts and spacing on Metal2. A full route of the same database
+had reached 10,269 after three rounds and was stopped, because its later
+rounds would not have ended in time for this run. The final stage and the
+GDS took 32 seconds. On the routed database the floorplan check passes every
+item, with 51.95% utilization (1,047,346 um2 of cells without fillers), and
+the scan shift simulation (17 chains, 957 shift cycles) and the four-state
+reset simulation pass on the final netlist.
+
+::
+
+   detailed route violations 500, antenna violations 176
+   PASS utilization: 51.95% (1047346 um2 cells, 871111 um2 macros, core 2353.92 x 1568.70 um)
+   17 chains, 7711 flops, 957 shift cycles: PASS
+   build/flow_b3/6_final.v: 425 clk and 79 ring_clk samples, 0 unknown: PASS
+
+The whole sign-off run of this database is in ``signoff/pending`` and the
+README, check by check, with its causes.

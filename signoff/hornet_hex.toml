@@ -115,3 +115,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops with scan flops and stitches the chains after placement, so the synthesized netlist has the scan ports unconnected"
+
+# constant and unread ports
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "fixed AXI fields: 8-byte beats, INCR bursts, normal non-cacheable bufferable, data access (interface.rst, AXI read port)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every burst starts on an 8-byte word and holds one to four beats, so the low address bits and the upper length bits are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["rast_band[3]", "rast_band[4]"]
+reason = "the band index has five bits for up to 24 bands, and BANDS = 8 uses the lower three"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "OKAY and EXOKAY are good and SLVERR and DECERR bad, which RRESP[1] alone tells apart, and command bits 127:125 are reserved (interface.rst)"
