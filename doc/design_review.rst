@@ -32,8 +32,10 @@ First review
      - Horizontal Metal5 straps across the macro bars, vertical TopMetal1
        straps as the block's supply pins, feed points at the crossings with
        the chip's TopMetal2.
-     - check_power_grid at the floorplan (``runs/``); grid and ir in the full
-       sign-off run
+     - check_power_grid at the floorplan (``runs/``); in the first whole
+       sign-off run (r14) grid passes and the static drop at the feed points
+       is 4.05% on VDD and 3.83% on VSS against 3%, where the east strip and
+       the column gap lack a strap of one net
    * - R2
      - A reference with box, offset, orientation and pointer needs three
        words, so one word a cycle gives one descent in three cycles, and a

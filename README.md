@@ -25,12 +25,12 @@ Figures come from run r14 (`runs/r14_frozen.rst`): the frozen RTL of commit `4db
 | Scan chains | at most 512 flops, one clock each | 16 of 475 or 476 (`clk`), one of 97 (`ring_clk`); shift simulation passes on the placed and the final netlist | r14 |
 | Global-route overflow | none before detailed routing | 2 after global route, 5 after the repairs | r14 |
 | Detailed route | no violation | 500 router violations after a route stopped at four rounds, 176 antenna nets | r14 |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | not yet judged (feed points in `signoff/hornet_hex.power.toml`) | r14 |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | 4.05% VDD, 3.83% VSS (sign-off; feed points in `signoff/hornet_hex.power.toml`) | r14 |
 | Cull, descent, bucket, out rate | at least 95% each | 99, 100, 100, 100% | bench, CI of `a696f67` |
 | Band latency | at most 6 cycles | 4 cycles | bench, CI of `a696f67` |
 | Coverage | 90% of lines and branches | passes (in CI) | CI of `a696f67` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20; the three survivors cannot change an output (`doc/verification.rst`, Limits) | CI of `a696f67` |
-| Whole sign-off | SIGNOFF PASS | not signed off: first whole run on r14, 17 checks passed and 6 failed when the figures were taken, the rest still running (Status) | r14 |
+| Whole sign-off | SIGNOFF PASS | not signed off: first whole run on r14, 17 checks passed, 10 failed, drc and lvs still running when the figures were taken (Status) | r14 |
 
 
 ## Status
@@ -39,11 +39,12 @@ Closed: the specification and interface (`doc/`), the reference model and its ca
 
 Open (not signed off):
 
-- The whole sign-off run of r14 (`signoff run signoff/hornet_hex.toml -D build=build/flow_b3`) was still in its routing, IR, RTL-match and deck checks when these figures were taken. Of the checks it had judged, lock, design, size, bench, equiv, coverage, placement, gatesim, mutants, grid, macros, parasitics, corners, power, constrained, exceptions and sdc passed. structure and crossings failed on unlisted constant ports and on the ring chain's scan output being timed against `clk`; both passed in a second run (`--only structure,crossings,slack`) after the `[[allow]]` entries and the SDC change of the landing commit. antenna, electrical, slack and clocks failed and stand in `signoff/pending` with routing, drc and lvs, whose failure follows from the stopped route.
+- The whole sign-off run of r14 (`signoff run signoff/hornet_hex.toml -D build=build/flow_b3`) was still in its deck checks (drc, lvs) when these figures were taken. Passed: lock, design, size, bench, equiv, coverage, placement, gatesim, mutants, grid, macros, parasitics, corners, power, constrained, exceptions, sdc. structure and crossings failed on unlisted constant ports and on the ring chain's scan output being timed against `clk`; both passed in a second run (`--only structure,crossings,slack`) with the `[[allow]]` entries and the SDC change of the landing commit. Failed and listed in `signoff/pending` with figures and causes: routing, antenna, electrical, slack, clocks, rtl and ir, with drc and lvs, whose failure follows from the stopped route.
+- The RTL match (`rtl`) finds 12 registers whose next states differ from the RTL and 4 without a partner, among them the bucket's tail pointers and a bank address bit; not analysed yet. The bench passes on the synthesized and final netlists.
+- Static IR drop is 4.05% on VDD and 3.83% on VSS against 3%: by the strap positions, the east strip and the column gap lack a TopMetal1 strap of one net each. Straps of both nets there are the fix.
 - Detailed routing has not been run to the end: r14 stopped it after four rounds (500 violations) to reach the sign-off run, and no antenna round followed. A full route and the antenna rounds come next.
 - Slew, capacitance and timing on the routed database: nets that global routing took round the bank macros after the slew repair leave 1,954 slow-corner slew violations, setup -3.47 ns and recovery -1.64 ns at 7.5 ns; SRAM input hold misses by 0.26 ns. They need repair on the routed database, which is also where the 7.2 ns ECO starts. 7.2 ns was within 0.05 ns after the tree.
 - Global route leaves 5 overflows after the repairs, against the rule of none before detailed routing.
-- The static IR drop with the feed points at the chip's TopMetal2 crossings has not been judged yet.
 - The placed count (about 62,000 after the tree) is far above the planned 32,000: 8,932 ties hold the reset pins of flops without a reset and the macros' unused pins. One tie for up to eight pins would remove about 7,900 cells; not done.
 - The hand-off views (`make views`: LEF, Liberty for slow, typical and fast, SPEF, SDC) have been built only on a stand-in database, not on r14.
 - The four-state reset simulation runs on netlists only, because Icarus 13 cannot build the RTL (`doc/verification.rst`).
