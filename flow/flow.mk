@@ -94,6 +94,13 @@ export ANTENNA_ITERATIONS := 0
 export ROUTE_THREADS := 12
 export DETAIL_ROUTE_END_ITERATION :=
 export ANTENNA_ROUTE_ROUNDS := 3
+
+# repair on the routed database: a round judges the nets that it changes
+# with wire-load estimates until they are routed again (EST-0027), so its
+# slew, capacitance and setup targets keep a margin for their real wires
+export REPAIR_SLEW_MARGIN := 20
+export REPAIR_CAP_MARGIN := 20
+export REPAIR_SETUP_MARGIN := 0.1
 export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 
 # final and views

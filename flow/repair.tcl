@@ -41,11 +41,12 @@ proc net_state {} {
 remove_fillers
 set before [net_state]
 
-# slew, capacitance, setup and hold with the extracted wires; new and
-# resized cells are legalized among the routed ones
+# slew, capacitance, setup and hold with the extracted wires, with margins
+# for the nets that the round changes (REPAIR_*_MARGIN); new and resized
+# cells are legalized among the routed ones
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 report_timing_summary $summary "repaired $::env(PERIOD) ns"

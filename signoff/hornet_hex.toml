@@ -5,6 +5,13 @@ design = "design.json"
 # die, so that the decks and the gate-level runs are not cut short
 patience = 3
 
+# the kit's main rule decks run in full. The extra (maximum) rule decks are
+# left out, as a release run leaves them out above 10,000 cells: they run
+# flat on one thread, and on this die two of the six had not ended after
+# 135 minutes (run r15), while the four that ended found nothing
+[decks]
+extra_rules = false
+
 # the flow's build folder; another run is judged with -D build=FOLDER
 [vars]
 build = "build/flow"
