@@ -22,7 +22,40 @@ proc load_constraints {} {
 proc load_timing {} {
   load_constraints
   source $::env(RC_TCL)
+  scale_wire_capacitance
   set_dont_use $::env(DONT_USE)
+}
+
+# the platform's wire estimates are set again for each corner, with their
+# capacitance scaled to the extraction: on run r15's routed database the
+# nominal extraction read 1.2 times the placement estimate's wire
+# capacitance (WIRE_CAP_CORRELATION) over 624 sampled nets, and the slow
+# and fast extractions scale that by RC_SCALE_SLOW and RC_SCALE_FAST.
+# Resistance keeps the platform's values, since it was not compared
+proc scale_wire_capacitance {} {
+  set ch [open $::env(RC_TCL)]
+  set lines [split [read $ch] "\n"]
+  close $ch
+  set settings 0
+  foreach {corner corner_scale} [list slow $::env(RC_SCALE_SLOW) fast $::env(RC_SCALE_FAST)] {
+    set scale [expr {$::env(WIRE_CAP_CORRELATION) * $corner_scale}]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+        continue
+      }
+      set index [lsearch -exact $arguments -capacitance]
+      if {$index < 0} {
+        continue
+      }
+      set value [lindex $arguments [expr {$index + 1}]]
+      lset arguments [expr {$index + 1}] [expr {$value * $scale}]
+      $command -corner $corner {*}$arguments
+      incr settings
+    }
+  }
+  if {$settings == 0} {
+    error "no wire capacitance found in $::env(RC_TCL)"
+  }
 }
 
 proc micron {dbu} {

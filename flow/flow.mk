@@ -108,6 +108,8 @@ export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export RC_SCALE_SLOW := 1.11
 export RC_SCALE_TYP := 1.0
 export RC_SCALE_FAST := 0.89
+# extracted (nominal) over estimated wire capacitance, run r15, 624 nets
+export WIRE_CAP_CORRELATION := 1.2
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
