@@ -40,10 +40,6 @@ proc net_state {} {
 
 remove_fillers
 set before [net_state]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 
 # slew, capacitance, setup and hold with the extracted wires, with margins
 # for the nets that the round changes (REPAIR_*_MARGIN); new and resized
@@ -52,25 +48,7 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# only new and resized cells are legalized: every other cell is locked in
-# its place, so that its nets keep their wires (in r16's first trial the
-# whole design was legalized, cells moved up to 79 um, and 5,128 nets were
-# routed again)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "repair: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] legalized"
 report_timing_summary $summary "repaired $::env(PERIOD) ns"
 
 # nets whose pins changed or moved lose their wires and are routed again
