@@ -164,8 +164,8 @@ with ``SDC_MODE`` set to ``shift``.
 
 The platform's extraction rules hold one process corner, the nominal one. The
 slow view scales its resistance and capacitance by 1.11, the typical view
-keeps them, and the fast view scales them by 0.89. The views of run r15 were
-written from its routed database (``runs/r15_routed.rst``).
+keeps them, and the fast view scales them by 0.89. The views of run r16 were
+written from its routed database (``runs/r16_routed.rst``).
 
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded the fast model takes the slow

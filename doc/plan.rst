@@ -841,7 +841,33 @@ Every net whose pins changed or moved loses its wires, and an incremental
 global route and a detailed route connect those nets again. Antennas are
 repaired last, on the final wires, with ``sg13g2_antennanp`` diodes and a
 detailed route for each round. The fillers come out for each round, because
-the diodes cannot be legalized among them (DPL-0036 in r15).
+the diodes cannot be legalized among them (DPL-0036 in r15), and
+``repair_antennas`` runs with ``-allow_congestion``, as the incremental route
+before it does: without it the guides that it saves are marked congested and
+the detailed router refuses them (DRT-0352 in r16). Each round's slew and
+capacitance repair keeps a 20% margin and its setup repair 0.1 ns.
+
+A routed round sizes cells against the extracted wires, which stay in place,
+but it judges each net that it creates with wire-load estimates (EST-0027).
+In r16 the first round's repeaters on long nets were ``sg13g2_buf_1`` cells
+that drove up to 0.525 pF once routed, and the slow corner went from -1.437
+to -3.857 ns before the second round took it to -1.244 ns
+(``runs/r16_routed.rst``). The routed rounds are therefore no substitute for
+estimates that match the wires before routing.
+
+Wire estimates
+--------------
+
+Placement, tree and global-route repair estimate wires with the platform's
+layer and wire resistance and capacitance, set again for each corner with the
+capacitance scaled to the extraction (``scale_wire_capacitance`` in
+``flow/common.tcl``). On r15's routed database the nominal extraction read
+1.2 times the placement estimate's wire capacitance over 624 sampled nets
+(``WIRE_CAP_CORRELATION``), and the slow and fast extractions scale it by
+1.11 and 0.89. Resistance was not compared and keeps the platform's values.
+With the scaled estimates (r17) the routed database read -0.465 ns and 554
+slew pins before any routed repair, against -1.437 ns and 1,754 with the
+platform's (r16; ``runs/r17_correlation.rst``).
 
 Timing budgets
 --------------

@@ -3,7 +3,8 @@ Runs
 
 Every run below is of the full RTL through ``make``, on 6 threads (r13 on
 4, and detailed routing on 12). From r15 on, routed timing is the
-sign-off's, with extracted parasitics. The RTL
+sign-off's, with extracted parasitics (r17's is OpenSTA's on its own
+extraction, before any routed repair). The RTL
 was still being completed while these runs were made, so the netlist grew
 between some of them (40,165 cells at synthesis in r05 and r06, 46,864 in
 r07, 44,584 in r08 and r08b, 45,348 in r09, 45,309 in r10). Timing
@@ -159,6 +160,22 @@ excluded.
      - 0 (0 after repair)
      - 0 router violations, 1 antenna net
      - 1,041,357 um2 routed
+   * - r16
+     - GDS after two repair rounds on the routed database, whole sign-off
+     - after the tree -0.459 ns (7.2 ns: -0.564); sign-off -1.258 ns
+     - sign-off -25.39 ns
+     - sign-off passes
+     - 0 (0 after repair)
+     - 0 router violations, DRC and LVS pass
+     - 1,045,764 um2 routed
+   * - r17
+     - detailed route and extraction (trial; wire estimates scaled to the extraction)
+     - after the tree -0.701 ns (7.2 ns: -0.806); routed -0.465 ns before repair
+     - routed -2.54 ns before repair
+     - routed -0.055 ns before repair
+     - 0
+     - 0 router violations
+     -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -179,8 +196,9 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 ``r06_rebuffer_chains.rst``, ``r07_place_route.rst``,
 ``r08_channel_registers.rst``, ``r09_place_route.rst``,
 ``r10_reference.rst``, ``r12_back_end.rst``, ``r13_mapping.rst``,
-``r14_frozen.rst`` and ``r15_routed.rst``. ``r10_placement.png`` and
+``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst`` and
+``r17_correlation.rst``. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
-``r07_congestion.png`` of r07, and ``r14_layout.png`` and ``r15_layout.png``
-are the routed layouts of r14 and r15. ``signoff.csv`` holds the figures of
+``r07_congestion.png`` of r07, and ``r14_layout.png``, ``r15_layout.png`` and
+``r16_layout.png`` are the routed layouts of r14, r15 and r16. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.
