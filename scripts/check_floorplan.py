@@ -13,6 +13,11 @@ UTILIZATION_TOLERANCE = 6.0
 ROUTED_TOLERANCE = 1.0
 PLAN_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+# the specification's outline: the die is 3:2 within these bounds, and no
+# larger than this area
+DIE_ASPECT_MIN = 1.497
+DIE_ASPECT_MAX = 1.503
+DIE_AREA_MAX = 3778100.0
 MAX_CHAIN = 512
 TOP_SIGNAL_LAYER = 5
 EDGE_SLACK = 1.0
@@ -347,6 +352,17 @@ def main():
     aspect = width / height
     report.item("aspect", [f"core aspect {aspect:.4f}, plan 1.5"] if abs(aspect - PLAN_ASPECT) > ASPECT_TOLERANCE
                 else [], f"{aspect:.4f}")
+
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_aspect = die_width / die_height
+    die_area = die_width * die_height
+    faults = []
+    if not DIE_ASPECT_MIN <= die_aspect <= DIE_ASPECT_MAX:
+        faults.append(f"die aspect {die_aspect:.4f}, {DIE_ASPECT_MIN} to {DIE_ASPECT_MAX} allowed")
+    if die_area > DIE_AREA_MAX:
+        faults.append(f"die area {die_area:.0f} um2, at most {DIE_AREA_MAX:.0f}")
+    report.item("die", faults, f"{die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.4f}, {die_area:.0f} um2")
 
     banks, stack, faults = find_macros(design, settings)
     more, detail = check_macros(design, settings, banks, stack)

@@ -75,3 +75,14 @@ min = 95
 [[goal]]
 figure = "bench_band_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 52% utilization and a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 3778100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.497
+max = 1.503

@@ -58,6 +58,16 @@ else
   failed=$((failed + 1))
 fi
 
+# the dump with the die 20 um wider, and so off its 3:2 aspect
+python3 - "$work/real.json" "$work/wide.json" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["die"][2] += 20.0
+json.dump(design, open(sys.argv[2], "w"))
+PY
+check wide flow/flow.mk "$work/wide.json"
+expect real wide die
+
 # stitched copies of the dump, within the chain rules and against them
 python3 tests/cases/check_floorplan/chains.py "$work/real.json" "$work/stitched.json" "$work/mixed.json" \
   "$work/ending.json"
