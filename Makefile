@@ -52,13 +52,13 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
 $(BUILD)/3_1_global_place.hash: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,flow/global_place.tcl flow/channels.tcl flow/common.tcl flow/pins.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/global_place.tcl flow/channels.tcl flow/regions.tcl flow/common.tcl flow/pins.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 
 $(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/branches.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,3_place)
@@ -84,22 +84,38 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 # slew, setup and hold repaired with the routed parasitics, and the changed
 # nets routed again, in two rounds: a round estimates the nets that it
 # changes until they are routed, so the second one sees their real wires.
-# extraction runs in sessions of its own, because it leaves wires that the
-# router can no longer read. $(1) is the stage read, $(2) the stage written
+# Each round writes a candidate, which is extracted and kept only if it is
+# no worse than the round's start (flow/judge.tcl). Extraction runs in
+# sessions of its own, because it leaves wires that the router can no
+# longer read. $(1) is the stage read, $(2) the stage written
+.PRECIOUS: $(BUILD)/5_route_extract_%.hash
+
+$(BUILD)/5_route_extract_%.hash: $(BUILD)/5_route.odb FORCE
+	$(call stamp,flow/extract.tcl flow/common.tcl $<,"$$(openroad -version)" $*)
+
+$(BUILD)/5_route_%.spef: $(BUILD)/5_route_extract_%.hash
+	$(call run_stage,CORNER=$* EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,5_route_extract_$*)
+
 define repair_round
-.PRECIOUS: $(BUILD)/$(2)_extract_%.hash
+.PRECIOUS: $(BUILD)/$(2)_candidate_extract_%.hash
 
-$(BUILD)/$(2)_extract_%.hash: $(BUILD)/$(1).odb FORCE
-	$$(call stamp,flow/extract.tcl flow/common.tcl $$<,"$$$$(openroad -version)" $$*)
-
-$(BUILD)/$(1)_%.spef: $(BUILD)/$(2)_extract_%.hash
-	$$(call run_stage,CORNER=$$* EXTRACT_DB=$(BUILD)/$(1).odb EXTRACT_SPEF=$$@ $$(OPENROAD) flow/extract.tcl,$(2)_extract_$$*)
-
-$(BUILD)/$(2).hash: $(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef FORCE
+$(BUILD)/$(2)_candidate.hash: $(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef FORCE
 	$$(call stamp,flow/repair.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
 
-$(BUILD)/$(2).odb: $(BUILD)/$(2).hash
-	$$(call run_stage,REPAIR_FROM=$(1) REPAIR_TO=$(2) $$(OPENROAD) flow/repair.tcl,$(2))
+$(BUILD)/$(2)_candidate.odb: $(BUILD)/$(2)_candidate.hash
+	$$(call run_stage,REPAIR_FROM=$(1) REPAIR_TO=$(2)_candidate $$(OPENROAD) flow/repair.tcl,$(2)_candidate)
+
+$(BUILD)/$(2)_candidate_extract_%.hash: $(BUILD)/$(2)_candidate.odb FORCE
+	$$(call stamp,flow/extract.tcl flow/common.tcl $$<,"$$$$(openroad -version)" $$*)
+
+$(BUILD)/$(2)_candidate_%.spef: $(BUILD)/$(2)_candidate_extract_%.hash
+	$$(call run_stage,CORNER=$$* EXTRACT_DB=$(BUILD)/$(2)_candidate.odb EXTRACT_SPEF=$$@ $$(OPENROAD) flow/extract.tcl,$(2)_candidate_extract_$$*)
+
+$(BUILD)/$(2).hash: $(BUILD)/$(2)_candidate_slow.spef $(BUILD)/$(2)_candidate_fast.spef FORCE
+	$$(call stamp,flow/judge.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef $(BUILD)/$(2)_candidate.odb $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
+
+$(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef &: $(BUILD)/$(2).hash
+	$$(call run_stage,JUDGE_FROM=$(1) JUDGE_CANDIDATE=$(2)_candidate JUDGE_TO=$(2) $$(OPENROAD) flow/judge.tcl,$(2))
 endef
 
 $(eval $(call repair_round,5_route,5_2_repair))
@@ -125,6 +141,7 @@ check-floorplan-selftest: $(CHECK_DB)
 	bash tests/cases/check_floorplan/run.sh $(CHECK_DB)
 
 include flow/final.mk
+include flow/eco.mk
 
 # scan chains traced and shifted through a netlist
 SCAN_NETLIST ?= $(BUILD)/6_final.v

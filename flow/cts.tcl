@@ -30,7 +30,8 @@ estimate_parasitics -placement
 
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# buffer removal is left out, so that the branch buffers at the SRAM pins stay
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -47,6 +48,7 @@ load_constraints
 report_clock_skew -setup >> $::env(BUILD)/reports/4_cts_skew.rpt
 report_clock_min_period >> $::env(BUILD)/reports/4_cts_skew.rpt
 report_timing_summary $summary "cts $::env(PERIOD) ns"
+report_hold_buffers $summary "cts $::env(PERIOD) ns"
 set ::env(PERIOD) $::env(ECO_PERIOD)
 load_constraints
 report_timing_summary $summary "cts $::env(ECO_PERIOD) ns"

@@ -36,8 +36,10 @@ export CORE_UTILIZATION := 52
 export CORE_ASPECT := 1.5
 export CORE_WIDTH := 2353.92
 export CORE_HEIGHT := 1568.70
-export CORE_MARGIN_X := 10.08
-export CORE_MARGIN_Y := 11.34
+# the die is 3:2 through its margins alone, whole sites in x and whole
+# rows in y: die 2376.00 x 1583.82 um, aspect 1.5002, 3,763,156 um2
+export CORE_MARGIN_X := 11.04
+export CORE_MARGIN_Y := 7.56
 export TRACK_PITCH_X := 0.48
 export TRACK_PITCH_Y := 0.42
 
@@ -71,10 +73,21 @@ export TOP_STRAP_OFFSET := 37.8
 
 # placement
 export PLACE_DENSITY := 0.60
-export PLACE_TIMING_DRIVEN := 0
+export PLACE_TIMING_DRIVEN := 1
+export PLACE_ROUTABILITY_DRIVEN := 1
+# the merger's registers and those that rast_ready reaches are placed at
+# the east end of the centre channel, beside the rast_ pins, over an area
+# that they fill to this density, leaving room for their logic
+export MERGE_AREA_DENSITY := 0.3
+# each SRAM input on a shared net gets a buffer of its own beside the pin,
+# so that hold delay for the macro goes on that branch alone
+export BRANCH_BUFFER := sg13g2_buf_2
 export TIE_SEPARATION := 5
 export SETUP_MARGIN := 0.3
-export HOLD_MARGIN := 0.03
+# hold repair leaves 0.1 ns at every corner, so that the 7.2 ns ECO can
+# upsize cells on short paths (about two cell steps at the fast corner)
+# without a hold miss; r16's 0.03 ns left +0.016 ns at sign-off
+export HOLD_MARGIN := 0.1
 
 # clock tree
 export CTS_ROOT_BUFFER := sg13g2_buf_16
@@ -101,6 +114,10 @@ export ANTENNA_ROUTE_ROUNDS := 3
 export REPAIR_SLEW_MARGIN := 20
 export REPAIR_CAP_MARGIN := 20
 export REPAIR_SETUP_MARGIN := 0.1
+# no repeaters for wire length in the routed rounds
+export REPAIR_MAX_WIRE_LENGTH := 100000
+# setup repair after global routing, with global-route parasitics
+export GRT_SETUP_MARGIN := 0.1
 export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1
 
 # final and views
@@ -115,3 +132,12 @@ export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(SRAM_DIR)/gds/$(BANK_MACRO).gds $(SRAM_DIR)/gds/$(STACK_MACRO).gds
 export TM2_PITCH := 200
+
+# timing ECO at ECO_PERIOD on the routed base revision: the rounds may add
+# or move ECO_CHANGE_PERCENT of the base's instances in all, less a reserve
+# for antenna diodes and hold buffers that each round may need at its end
+export ECO_ROUNDS := 3
+export ECO_CHANGE_PERCENT := 2
+export ECO_RESERVE := 100
+export ECO_SETUP_MARGIN := 0.05
+export ECO_HOLD_MARGIN := 0.0

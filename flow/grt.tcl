@@ -31,11 +31,21 @@ tee -variable messages [list global_route -allow_congestion \
   -congestion_report_file $::env(BUILD)/reports/5_1_grt_congestion.rpt -verbose]
 set overflow [route_overflow $messages]
 
-# hold and slew with routed parasitics
-# the repairs work on the routed estimate, and only the nets that they and
-# legalization touch are routed again
+# slew, capacitance, setup and hold with global-route parasitics, so that
+# the routed rounds are left a small remainder: slew and capacitance keep
+# the routed rounds' margins (REPAIR_*_MARGIN), since extraction reads
+# more than the global-route estimate on long nets. The repairs work on the
+# routed estimate, and only the nets that they and legalization touch are
+# routed again
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+# buffer removal is left out, so that the branch buffers at the SRAM pins stay
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -68,6 +78,14 @@ foreach corner {slow fast} {
 set summary [open $::env(BUILD)/reports/5_1_grt.rpt w]
 puts $summary "overflow total [lindex $overflow 0], largest in one gcell [lindex $overflow 1] horizontal and [lindex $overflow 2] vertical"
 report_timing_summary $summary "grt $::env(PERIOD) ns"
-close $summary
+report_hold_buffers $summary "grt $::env(PERIOD) ns"
 
 write_stage 5_1_grt
+
+# the same database against the ECO period, port budgets included
+set ::env(PERIOD) $::env(ECO_PERIOD)
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -global_routing
+report_timing_summary $summary "grt $::env(ECO_PERIOD) ns"
+close $summary

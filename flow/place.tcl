@@ -4,6 +4,7 @@ read_db $::env(BUILD)/3_1_global_place.odb
 load_liberty
 load_timing
 source flow/scan.tcl
+source flow/branches.tcl
 
 # the flow times scan_en free, so that repair buffers its net and, once the
 # chains are stitched, repairs hold on the shift paths; sign-off holds it
@@ -48,6 +49,8 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 
+insert_branch_buffers
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -64,6 +67,7 @@ source flow/timing_report.tcl
 set summary [open $::env(BUILD)/reports/3_place_timing.rpt w]
 load_constraints
 report_timing_summary $summary "place $::env(PERIOD) ns"
+report_hold_buffers $summary "place $::env(PERIOD) ns"
 
 # the same placement against the ECO period, port budgets included
 set ::env(PERIOD) $::env(ECO_PERIOD)

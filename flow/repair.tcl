@@ -43,10 +43,17 @@ set before [net_state]
 
 # slew, capacitance, setup and hold with the extracted wires, with margins
 # for the nets that the round changes (REPAIR_*_MARGIN); new and resized
-# cells are legalized among the routed ones
+# cells are legalized among the routed ones. The round sizes first: it
+# adds no repeaters on long wires (REPAIR_MAX_WIRE_LENGTH), and setup
+# repair only sizes cells, since buffers that a round adds are judged by
+# wire-load estimates until they are routed (EST-0027; in run r16 the
+# first round's repeaters took the slow corner from -1.437 to -3.857 ns).
+# Slew and capacitance misses may still get buffers
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
+  -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 report_timing_summary $summary "repaired $::env(PERIOD) ns"

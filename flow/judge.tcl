@@ -1,0 +1,98 @@
+# a routed repair round is kept only if its extracted result is no worse
+# than the database that it started from: setup at the slow corner (worst
+# and total), hold at each corner, and the slew and capacitance counts.
+# The start's figures are the round's own first lines, read with the
+# start's extracted parasitics; the result's are read here with its own.
+source flow/common.tcl
+source flow/timing_report.tcl
+
+set from $::env(JUDGE_FROM)
+set candidate $::env(JUDGE_CANDIDATE)
+set to $::env(JUDGE_TO)
+set build $::env(BUILD)
+
+proc summary_figures {lines} {
+  set names {"setup wns slow" "setup tns slow" "hold wns slow" "hold wns fast"
+    "max slew violations" "max capacitance violations"}
+  set figures [dict create]
+  foreach line $lines {
+    foreach name $names {
+      if {[regexp "^$name\\s+(\\S+)\\s*\$" $line -> value]} {
+        dict set figures $name $value
+      }
+    }
+  }
+  foreach name $names {
+    if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
+      error "judge: no figure '$name'"
+    }
+  }
+  return $figures
+}
+
+# the start's figures: the block of the round's report headed "routed"
+set channel [open $build/reports/$candidate.rpt]
+set lines {}
+set inside 0
+foreach line [split [read $channel] "\n"] {
+  if {[string match "routed *" $line]} {
+    set inside 1
+    continue
+  }
+  if {$inside && [regexp {^(repaired|nets|detailed)} $line]} {
+    break
+  }
+  if {$inside} {
+    lappend lines $line
+  }
+}
+close $channel
+set before [summary_figures $lines]
+
+read_db $build/$candidate.odb
+load_liberty
+load_timing
+set ::clock_tree_built 1
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/${candidate}_$corner.spef
+}
+set report [open $build/reports/$to.rpt w]
+report_timing_summary $report "$to extracted $::env(PERIOD) ns"
+close $report
+set channel [open $build/reports/$to.rpt]
+set after [summary_figures [split [read $channel] "\n"]]
+close $channel
+
+set worse {}
+foreach {name tolerance} {"setup wns slow" 0.005 "setup tns slow" 0.005} {
+  if {[dict get $after $name] < [dict get $before $name] - $tolerance} {
+    lappend worse "$name [dict get $before $name] to [dict get $after $name]"
+  }
+}
+foreach name {"hold wns slow" "hold wns fast"} {
+  if {[dict get $after $name] < 0 && [dict get $after $name] < [dict get $before $name]} {
+    lappend worse "$name [dict get $before $name] to [dict get $after $name]"
+  }
+}
+foreach name {"max slew violations" "max capacitance violations"} {
+  if {[dict get $after $name] > [dict get $before $name]} {
+    lappend worse "$name [dict get $before $name] to [dict get $after $name]"
+  }
+}
+
+set report [open $build/reports/$to.rpt a]
+if {[llength $worse]} {
+  set source $from
+  puts $report "round not kept, worse in: [join $worse {; }]"
+} else {
+  set source $candidate
+  puts $report "round kept"
+}
+close $report
+file copy -force $build/$source.odb $build/$to.odb
+foreach corner {slow fast} {
+  file copy -force $build/${source}_$corner.spef $build/${to}_$corner.spef
+}
+puts "judge: $to is $source"
