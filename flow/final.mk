@@ -3,7 +3,7 @@
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
 
 VIEWS := $(BUILD)/views
-views: $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc _slow.spef _typ.spef _fast.spef _slow.lib _typ.lib _fast.lib)
+views: $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc .pins _slow.spef _typ.spef _fast.spef _slow.lib _typ.lib _fast.lib)
 
 # the signal via check can be switched off, with SIGNAL_VIA_CHECK=off, only
 # for a database that has no signal routing yet
@@ -11,7 +11,11 @@ SIGNAL_VIA_CHECK ?= on
 
 .PRECIOUS: $(BUILD)/6_extract_%.hash $(BUILD)/6_model_%.hash
 
-$(BUILD)/6_final.hash: $(BUILD)/5_3_repair.odb FORCE
+# the database that the final stage reads: the last repair round, or for
+# the ECO revision its last round
+export FINAL_FROM ?= $(BUILD)/5_3_repair.odb
+
+$(BUILD)/6_final.hash: $(FINAL_FROM) FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $<,"$$(openroad -version)")
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.hash
@@ -38,6 +42,11 @@ $(BUILD)/6_abstract.hash: $(BUILD)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef FORC
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(BUILD)/6_model.sdc &: $(BUILD)/6_abstract.hash
 	$(call run_stage,$(OPENROAD) flow/abstract.tcl,6_abstract)
+
+# the pin order, whose committed copy in views/ sign-off compares with it
+$(VIEWS)/$(DESIGN).pins: $(BUILD)/6_final.odb flow/pin_order.tcl
+	@mkdir -p $(@D)
+	PIN_DB=$< PIN_ORDER=$@ $(OPENROAD) flow/pin_order.tcl
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.v
 	@mkdir -p $(@D)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $::env(BUILD)/5_3_repair.odb
+read_db $::env(FINAL_FROM)
 
 # fillers come after the last global_connect of routing
 global_connect

@@ -1,0 +1,184 @@
+source flow/common.tcl
+source flow/timing_report.tcl
+
+set round $::env(ECO_ROUND)
+set eco $::env(ECO_BUILD)
+read_db $::env(ECO_FROM)
+load_liberty
+load_timing
+set ::clock_tree_built 1
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_FROM_SPEF_[string toupper $corner])
+}
+
+set summary [open $eco/reports/eco_$round.rpt w]
+report_timing_summary $summary "eco $round start $::env(PERIOD) ns"
+
+# instances of the base revision, written by the first round
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set state [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+set base_file $eco/base_instances.txt
+if {$round == 1} {
+  set channel [open $base_file w]
+  puts $channel [instance_state]
+  close $channel
+}
+set channel [open $base_file]
+set base [read $channel]
+close $channel
+
+# added, moved and resized against the base revision; a removed buffer
+# counts as moved
+proc eco_changes {base} {
+  set now [instance_state]
+  set added 0
+  set moved 0
+  set resized 0
+  dict for {name value} $now {
+    if {![dict exists $base $name]} {
+      incr added
+      continue
+    }
+    set old [dict get $base $name]
+    if {[lrange $old 1 end] ne [lrange $value 1 end]} {
+      incr moved
+    }
+    if {[lindex $old 0] ne [lindex $value 0]} {
+      incr resized
+    }
+  }
+  dict for {name value} $base {
+    if {![dict exists $now $name]} {
+      incr moved
+    }
+  }
+  return [list $added $moved $resized]
+}
+set base_count [dict size $base]
+set budget [expr {int(floor($base_count * $::env(ECO_CHANGE_PERCENT) / 100.0))}]
+lassign [eco_changes $base] added moved resized
+puts $summary [format "base %d instances, change budget %d (%.1f%%), used before the round %d added %d moved" \
+  $base_count $budget $::env(ECO_CHANGE_PERCENT) $added $moved]
+
+# the state that the rerouting is judged against
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set before [net_state]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# sizing first, then buffers within what is left of the budget. No flop is
+# added or removed, and the clock tree stays as it is
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_timing_summary $summary "eco $round sized $::env(PERIOD) ns"
+if {[worst_slack -max -scene slow] < 0} {
+  lassign [eco_changes $base] added moved resized
+  set left [expr {$budget - $added - $moved - $::env(ECO_RESERVE)}]
+  if {$left > 0} {
+    set percent [expr {100.0 * $left / $base_count}]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
+      -skip_buffer_removal -max_buffer_percent $percent
+    report_timing_summary $summary "eco $round buffered $::env(PERIOD) ns"
+  }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# only new and resized cells are legalized; the rest keep their places
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set after [net_state]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -allow_congestion
+puts $summary "eco $round: $rerouted nets routed again"
+
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+set route_options [list -output_drc $eco/reports/eco_${round}_drc.rpt -verbose 1]
+tee -variable messages [list detailed_route {*}$route_options]
+set violations [route_violations $messages]
+
+# antennas left by the new wires
+for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr pass} {
+  if {[check_antennas -report_file $eco/reports/eco_${round}_antenna_$pass.rpt] == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  tee -variable messages [list detailed_route {*}$route_options]
+  set violations [route_violations $messages]
+}
+set antennas [check_antennas -report_file $eco/reports/eco_${round}_antenna.rpt]
+set_thread_count $::env(THREADS)
+global_connect
+check_supply_pins
+
+lassign [eco_changes $base] added moved resized
+puts $summary [format "eco %d against the base: %d added, %d moved, %d resized; %d of a budget of %d" \
+  $round $added $moved $resized [expr {$added + $moved}] $budget]
+puts "eco $round: $added added, $moved moved, $resized resized against the base"
+
+write_db $::env(ECO_TO)
+puts $summary "detailed route violations $violations, antenna violations $antennas"
+close $summary
