@@ -3,7 +3,7 @@
 # reset simulations
 .PHONY: ci ci-model ci-function ci-early ci-sim
 
-ci: ci-model ci-function ci-flow ci-early ci-sim
+ci: ci-model ci-function ci-flow ci-early ci-sim survivors survivors-selftest
 
 ci-model:
 	python3 -m pytest -q tests
@@ -20,3 +20,13 @@ ci-early: $(BUILD)/3_1_global_place.odb
 ci-sim: $(BUILD)/1_synth.v
 	SELFTEST_BUILD=build/ci/scan_shift bash tests/cases/scan_shift/run.sh
 	SELFTEST_BUILD=build/ci/xcheck bash tests/cases/xcheck/run.sh $(BUILD)/1_synth.v
+
+# the surviving mutants in lockstep with the unchanged RTL, and the self-test of that check
+SURVIVORS_BUILD ?= build/survivors
+.PHONY: survivors survivors-selftest
+
+survivors:
+	python3 tests/survivors/lockstep.py --work $(SURVIVORS_BUILD)/check
+
+survivors-selftest:
+	python3 tests/survivors/lockstep.py --selftest --work $(SURVIVORS_BUILD)/selftest

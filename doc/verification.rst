@@ -228,13 +228,13 @@ Runs
        that follows at once is unaffected.
      - C4
    * - ``+test=core_reset``
-     - basic
+     - basic, sweep
      - Latency 40 until the first reset. ``rst_n`` is asserted half a cycle
        after the AR handshake that makes eight bursts outstanding during a
        walk. The next command is on offer through the reset. Latency 6 and
        random ready follow. ``rst_n`` is then asserted while a window is
        between its first and last transfer, and again with two windows in
-       flight, one of them draining.
+       flight, one of them draining. Last, the reset sweep below.
      - The slave drops its bursts. A command is on offer in the first cycle
        that ``cmd_ready`` is high, so it is accepted then. The windows after
        each reset match, and the registers count from the last reset.
@@ -267,6 +267,23 @@ Runs
      - As for seed 1
      -
      -
+
+Reset sweep
+~~~~~~~~~~~
+
+The case ``sweep`` holds one root leaf window of 15 pieces in 8 bands of 8
+units. Four of its five trapezoids have their first piece in band 3 or in
+band 7, which the clipper's stage 3 handles in bank 3, and one spans bands 3
+to 7, so that the clipper holds it for a second group. The window is run
+once with a latency of two cycles and ``rast_ready`` high, and the bench
+counts the ``clk`` cycles ``N`` from the edge at which the command is
+accepted to the edge of the end transfer (51). For each step ``s`` from 0 to
+``N`` - 1 the window is offered again with the core idle, and ``rst_n``
+falls ``s`` + 0.8 cycles after the accepting edge and stays low for two
+cycles and 1.1 ns. The command is offered again at once. Each reset must cut
+exactly one window, and the window after it must end within 5000 cycles with
+every transfer as in ``sweep.exp``. The register checks follow the last
+step.
 
 Windows cut by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,12 +456,9 @@ Limits
 
 The bench does not reach the code below, or cannot see a change in it at
 the ports, for the reasons given. The last three rows are the mutants that
-survive on the frozen RTL (29 of 30 and 18 of 20 caught). Each was compared,
-with a scratch harness that is not kept,
-in lockstep against the unchanged RTL over the eleven bench runs and 290
-more seeded runs, with every output compared at both edges of both clocks,
-and no output differed. The mutant tool's own proofs of them stopped at
-their time limit.
+survive on the frozen RTL (29 of 30 and 18 of 20 caught). The mutant tool's
+own proofs of them stopped at their time limit, so they are compared with
+the unchanged RTL in simulation instead (Surviving mutants).
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +497,13 @@ their time limit.
        that the next trapezoid overwrites and bank write data while
        ``A_MEN`` is low. ``hold`` and ``trap_ready`` do not depend on it.
    * - ``hx_clip``, stage 3 ``is_first`` of bank 3 without a reset
-     - The register loads from its input at every edge, so it can differ
-       only while the core is in reset. The three stage 3 data registers
-       that it drives carry no valid piece in the first cycle after reset.
+     - The register keeps its value from the fall of the core reset to the
+       next ``clk`` edge. At that edge ``offset_mask``, ``band_step``,
+       ``stage2_rise``, ``lane`` and ``left`` still hold their reset values,
+       so ``stage3_bottom_rise``, ``stage3_height_field`` and
+       ``stage3_y_field`` of bank 3 load zero whichever value ``is_first``
+       has, and ``shift_bottom`` is zero, so ``load_lane`` of bank 3 is 3 and
+       the register loads 0.
    * - ``hx_walker``, ``g_output[2]`` (``yb``): ``group_valid`` without the
        skid term
      - It differs only when the output takes a beat from the skid while the
@@ -495,6 +513,104 @@ their time limit.
        cycles in a row, so the reload comes at most three cycles after the
        beat left. ``element_y`` changes four cycles after that point at the
        earliest. The margin is one cycle and holds for ``BANDS`` = 8 only.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off tool changes the netlist that Yosys reads
+from the RTL. Each survivor is kept in ``tests/survivors/`` as a patch to
+``rtl/`` that makes the same change in the source. A patch starts with the
+mutant's line from the sign-off report and a ``watch`` line that names the
+register it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 42 32
+
+   * - Patch
+     - Mutant in the sign-off report
+     - Register watched
+   * - ``walker_group_end.patch``
+     - 27, ``end_push`` stuck at 0 in ``group_end <= end_push`` of
+       ``g_output[1]``, so the end marker's ``xr`` is never cleared
+     - ``u_walker.g_output[1].g_coordinate.group_end``
+   * - ``clip_is_first.patch``
+     - 99, ``is_first`` of ``g_stage3[3]`` never reset. It loads its next
+       value at every ``clk`` edge, also during a core reset.
+     - ``u_clip.g_stage3[3].is_first``
+   * - ``walker_group_valid.patch``
+     - 100, ``skid_valid`` stuck at 0 in ``skid_valid || held_valid``, the
+       next value of ``group_valid`` in ``g_output[2]``
+     - ``u_walker.g_output[2].group_valid``
+
+``make survivors`` runs ``tests/survivors/lockstep.py``. The script copies
+the RTL of ``design.json`` once unchanged and once with each patch applied,
+gives every copy its own module names, and builds the copies with the
+testbench in Verilator. A generated ``hornet_hex`` passes the testbench's
+inputs to every copy and returns the outputs of the unchanged copy alone, so
+each run has exactly the stimulus of the bench on the unchanged RTL. At every
+rising and falling edge of ``clk`` and ``ring_clk``, and again 1 ps after it,
+every output port of each patched copy is compared with the unchanged copy's,
+and the first difference is printed. At every rising edge of ``clk`` the
+watched register is compared with its counterpart in the unchanged copy, to
+show whether the runs exercise the mutant. The SRAM macros and the clock
+gate cell use the kit's Verilog models.
+
+The runs are the eleven bench runs of ``design.json`` and, for each seed from
+3 to 22, ``+test=basic``, ``ready``, ``depth``, ``axierr``, ``core_reset``
+and ``random``, the runs whose stimulus depends on ``+seed``. The case
+``randomN`` of ``+test=random +seed=N`` is written into the build folder by
+``model/gen_cases.py``. Every run is made from a start of all zeros and from
+one of all ones (``+verilator+rand+reset+0`` and ``+verilator+rand+reset+1``),
+262 runs in all, and each must end with ``BENCH PASS``. Built with
+Verilator 5.046 they take 4,543,424 ``clk`` and 851,940 ``ring_clk`` cycles
+together. No output of any patched copy differed from the unchanged copy's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Patch
+     - Runs with an output difference
+     - ``clk`` cycles with the watched register changed
+   * - ``walker_group_end.patch``
+     - 0 of 262
+     - 1,861,342 in 260 runs
+   * - ``clip_is_first.patch``
+     - 0 of 262
+     - 299 in 152 runs
+   * - ``walker_group_valid.patch``
+     - 0 of 262
+     - 5,014 in 172 runs
+
+``is_first`` of bank 3 differs at the first ``clk`` edge of each run from all
+ones, at 3.75 ns with ``rst_n`` low (131 cycles). In each of the 42
+``+test=core_reset`` runs it also differs at the edge after 4 of the 51
+resets of the reset sweep, which fall while the register is set (168
+cycles). The mutant therefore meets core resets in the middle of a window,
+and no output differs, for the reason given in the Limits table. For the
+other two survivors the comparison is evidence over these runs and is not a
+proof that they can never change an output.
+
+``make survivors-selftest`` checks the comparison itself on mutant 109 of the
+same report (``tests/survivors/selftest/clip_below_top.patch``). The mutant
+inverts the load enable of ``stage1_bottom_offset`` and ``stage1_below_top``
+in ``hx_clip``, and the bench catches it in ``+test=capacity``. The self-test
+builds an unchanged copy and the mutated one and makes the eleven bench runs
+from all zeros. It passes only when an output of the mutated copy differs in
+at least one run, no output of the unchanged copy differs, and a patch whose
+context no longer matches the RTL is refused. In its last run the mutated
+copy differed in 10 of the 11 runs (all but ``+test=ring_reset``, in which
+no transfer is made), first at ``rast_band_end`` at 1278.75 ns of
+``+test=basic``.
+
+Both targets fail with a non-zero exit status when a comparison fails, and
+also when a tool (Verilator, make, a C++ compiler, GNU patch) or a file is
+missing, a patch does not apply, the build fails, the bench fails on the
+unchanged copy, a run exits with an error or does not end within 300 s, or a
+line of the comparison's output cannot be read. ``make survivors`` also
+fails when a watched register never changes. Both work in
+``$(SURVIVORS_BUILD)``, by default ``build/survivors``.
 
 Readings of the specification
 -----------------------------

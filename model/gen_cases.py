@@ -912,6 +912,24 @@ def transient_case(bands):
     return case
 
 
+# a short window for the reset sweep, most of whose trapezoids start in
+# band 3 or in the top band, which fall on bank 3 of the clipper
+
+def sweep_case(bands):
+    case = Case("sweep", bands)
+    shift = 3
+    height = 1 << shift
+    top = bands - 1
+    polygons = [rectangle(10, 3 * height + 2, 8, 4 * height - 4),
+                rectangle(30, 3 * height + 5, 6, (top - 2) * height),
+                strip(50, top * height + 1, 6, height - 3, 1),
+                strip(70, 3 * height, 8, height, -1),
+                rectangle(90, 2, 6, 3 * height)]
+    case.window(Leaf(polygons), 0, 0, 400, bands * height, shift,
+                root_leaf=True, kept=bands + 7, flags=0)
+    return case
+
+
 # random hierarchies
 
 def random_leaf(rng):
@@ -1012,7 +1030,8 @@ def main(arguments):
 
     cases = [basic_case(bands), workload_case(bands), capacity_case(bands),
              depth_case(bands), axierr_case(bands), transient_case(bands),
-             random_case("random1", 1, bands), random_case("random2", 2, bands)]
+             sweep_case(bands), random_case("random1", 1, bands),
+             random_case("random2", 2, bands)]
 
     options.out.mkdir(parents=True, exist_ok=True)
     for path in options.out.iterdir():

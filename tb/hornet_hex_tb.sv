@@ -724,6 +724,63 @@ module hornet_hex_tb;
     wait_idle(200000, "basic after the core resets");
     wait_core_ready();
     check_registers("after the core resets");
+    reset_sweep();
+  endtask
+
+  // a core reset at each cycle of one window, and the whole window after each
+  task automatic reset_sweep();
+    int length;
+    int ended;
+    int cut;
+    start_case("sweep");
+    u_axi.configure(2, 2, 0, 0, seed);
+    u_sink.ready_high();
+
+    // cycles from acceptance to the end transfer
+    accept_sweep();
+    ended = u_sink.windows_ended;
+    length = 0;
+    while (u_sink.windows_ended == ended && length < 5000) begin
+      @(negedge clk);
+      length++;
+    end
+    if (u_sink.windows_ended == ended)
+      fail("the sweep window did not end");
+    wait_idle(1000, "sweep");
+
+    // each walk starts from an idle core with a fixed latency, so its cycles repeat
+    for (int step = 0; step < length; step++) begin
+      cut = u_sink.windows_cut;
+      accept_sweep();
+      repeat (step) @(negedge clk);
+      #(period_ns * 0.3);
+      core_reset(period_ns * 2.0 + 1.1);
+      if (u_sink.windows_cut != cut + 1)
+        fail($sformatf("the core reset %0d cycles after acceptance cut %0d windows", step, u_sink.windows_cut - cut));
+
+      ended = u_sink.windows_ended;
+      u_cmd.offer_case(0);
+      wait_idle(5000, $sformatf("sweep after the reset at cycle %0d", step));
+      if (u_sink.windows_ended != ended + 1)
+        fail($sformatf("the sweep window after the reset at cycle %0d did not end", step));
+    end
+    $display("reset sweep over %0d cycles of the window", length);
+    wait_core_ready();
+    check_registers("after the reset sweep");
+  endtask
+
+  task automatic accept_sweep();
+    int accepted;
+    int waited;
+    accepted = u_cmd.accepted;
+    u_cmd.offer_case(0);
+    waited = 0;
+    while (u_cmd.accepted == accepted && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_cmd.accepted == accepted)
+      fail("the sweep window was not accepted");
   endtask
 
   // every register through the ring

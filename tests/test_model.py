@@ -486,7 +486,7 @@ def test_case_files_are_current(tmp_path):
 
 
 @pytest.mark.parametrize("name", ["basic", "workload", "capacity", "depth",
-                                  "axierr", "random1", "random2"])
+                                  "axierr", "sweep", "random1", "random2"])
 def test_case_files_read_back(name):
     stem = ROOT / "tests" / "cases" / name
     same, commands, transfers = hx.check_case(stem, hx.read_bands())
@@ -497,7 +497,8 @@ def test_case_files_read_back(name):
 
 
 @pytest.mark.parametrize("name", ["basic", "workload", "capacity", "depth",
-                                  "axierr", "transient", "random1", "random2"])
+                                  "axierr", "transient", "sweep", "random1",
+                                  "random2"])
 def test_use_ranges_cover_the_walk(name):
     stem = ROOT / "tests" / "cases" / name
     database, commands = hx.read_case(stem)
