@@ -692,6 +692,52 @@ write ports into wider words, as it did with the bucket's ``band_tail``
 wide words, so that the sign-off's RTL match pairs them with the wrong RTL
 registers (r14).
 
+Size
+----
+
+The specification asks for about 32,000 standard cells as placed. With
+``BANDS`` = 8, the lowest accepted value, the block has about twice that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Synthesis
+     - After global routing (r19)
+   * - Combinational logic
+     - 35,352
+     - 35,442
+   * - Flops (scan flops after the floorplan)
+     - 7,711
+     - 7,711
+   * - Ties
+     - 8,932
+     - 8,911
+   * - Clock tree, clock gates included
+     - 32
+     - 1,911
+   * - Hold buffers
+     - 0
+     - 2,318
+   * - Repair and port buffers
+     - 75
+     - 8,074
+   * - SRAM input branch buffers
+     - 0
+     - 506
+   * - Total
+     - 52,070
+     - 64,873
+
+Logic and flops alone (43,063) are a third above the plan's 32,000, which
+assumed 4,500 cells for ties, the clock tree and hold delay together. The
+ties are the largest single excess. Every flop has a reset pin, so each flop
+without a reset takes a tie, and so does every unused macro input (2,449 of
+them). Sharing one tie among up to eight pins would remove about 7,900
+cells. That is area recovery for a later revision and is not done. The
+counts come from ``flow/cell_count.tcl``, which sorts the cells by the names
+that each step gives them.
+
 Floorplan
 ---------
 
@@ -703,11 +749,15 @@ had 978,453 um\ :sup:`2` of cells after the clock tree, and the change to
 the delay-oriented mapping and a setup margin of 0.3 ns added about 6% at
 placement (run r13). With an expected 1,050,000 um\ :sup:`2` of
 routed cells and 871,111 um\ :sup:`2` of macros the core is 2353.92 x
-1568.70 um (aspect 1.5006) and the die 2374.08 x 1591.38 um, 3,778,063
-um\ :sup:`2`. The width is a whole number of 0.48 um sites and the height
-of 3.78 um rows. The margin of 10.08 um in x and 11.34 um in y holds only
-the pin escapes, because the TopMetal1 straps are the supply pins and no
-core ring is needed. Before the freeze the core was sized from the cell
+1568.70 um (aspect 1.5006). The width is a whole number of 0.48 um sites
+and the height of 3.78 um rows. The die, which is the outline that the chip
+receives, is 3:2 as well: margins of 11.04 um in x (23 sites) and 7.56 um in
+y (two rows) give 2376.00 x 1583.82 um, aspect 1.5002 and 3,763,156
+um\ :sup:`2`. The core's origin must lie on the site and row grid, so the
+margins are whole sites and rows. The margins hold only the pin escapes,
+because the TopMetal1 straps are the supply pins and no core ring is
+needed. Up to run r18 the die was 2374.08 x 1591.38 um (aspect 1.492),
+because its two margins, 10.08 and 11.34 um, differed. Before the freeze the core was sized from the cell
 area after scan replace (run r01: 2126.88 x 1417.50 um).
 
 The ten macros block Metal1 to Metal4 and have every signal pin on one long
@@ -754,6 +804,46 @@ lanes and read data enter and leave by the channel ends.
 Pins are placed by edge: ``cmd_*`` north over the west half, ``axi_*`` west,
 ``rast_*`` east at the centre, ``ring_*`` and ``scan_*`` south, and ``clk``
 and ``rst_n`` at the centre of the south edge. Signals use Metal2 to Metal5.
+
+Placement
+---------
+
+The merger's registers, and every register at the end of a path from
+``rast_ready``, are placed before global placement at the east end of the
+centre channel, beside the ``rast_*`` pins, and held there through it
+(``flow/regions.tcl``). They are found by query, spread evenly over the
+channel's rows from the east edge inwards, over an area that they fill to
+30%, and released before legalization. The registers at the bank pins stay
+in their channels. Left free (r17), the placer put some of the merger's
+registers west of the east bank column, and ``rast_ready``, which has only
+35% of the period inside the block, reached ``u_merge.read_room[1]``
+through nine wire buffers. The only long branches of ``rast_ready`` are
+then the read enables of the eight bank macros. A placement region
+(``dbRegion``) was tried first, but the global placer counted more fixed
+cell area inside it than the region holds and diverged (GPL-0305).
+
+Global placement runs twice, once without the pins and once after they are
+placed. The second run is timing-driven, with the scaled wire estimates,
+and routability-driven. Placement then repairs slew, capacitance and setup
+with a setup margin of 0.3 ns.
+
+Each SRAM input on a net that has other loads gets a buffer of its own
+(``sg13g2_buf_2``) beside the macro pin before hold repair
+(``flow/branches.tcl``). Hold repair puts its delay on the driver of the
+endpoint's net, so with the macro pin alone on that net the delay goes on
+the short branch to the pin, and the other loads of the shared net keep
+their setup time. In r16 a delay cell on ``rast_ready`` drove the read
+enables of several banks (0.20 pF with 1.26 ns of slew) and made the worst
+extracted path. Later setup repairs run with ``-skip_buffer_removal`` so
+that the branch buffers stay; ``dont_touch`` on them made hold repair fail
+on the nets that drive them (RSZ-3009). Each stage lists every hold buffer
+that lies on a path with less than 0.5 ns of setup slack
+(``reports/*_hold_buffers.rpt``).
+
+Hold is repaired with a margin of 0.1 ns at both corners. The 7.2 ns ECO
+upsizes cells on setup paths, and a path that shares its start with a
+short path can lose up to about two cell delays at the fast corner (30 to
+50 ps each); r16's margin of 0.03 ns left +0.016 ns at sign-off.
 
 Power grid
 ----------
@@ -823,9 +913,11 @@ pins on Metal1 through vias. The global router derates Metal2 and Metal3 by
 30% and Metal4 and Metal5 by 10%. With Metal2 derated by 65%, as in r10 and
 r11, global routing overflowed by 5,656 and 1,325 gcells, nearly all on nets
 forced across the bank macros, which block Metal1 to Metal3 and most of
-Metal4; with 30% it ends with 1 or 2 (r12, r14). Slew and hold are repaired
-again with global-route parasitics, and only the nets that the repairs and
-legalization touch are routed again. Filler cells without decap fill the
+Metal4; with 30% it ends with 1 or 2 (r12, r14). Slew and capacitance,
+setup and hold are repaired again with global-route parasitics, so that the
+routed rounds are left a small remainder: slew and capacitance with the
+routed rounds' 20% margins, setup with 0.1 ns. Only the nets that the
+repairs and legalization touch are routed again. Filler cells without decap fill the
 rows before detailed routing. Antennas are not repaired at global route,
 because an antenna round there spent over 25 minutes in its incremental
 route and then stopped on congestion (r14).
@@ -854,6 +946,14 @@ that drove up to 0.525 pF once routed, and the slow corner went from -1.437
 to -3.857 ns before the second round took it to -1.244 ns
 (``runs/r16_routed.rst``). The routed rounds are therefore no substitute for
 estimates that match the wires before routing.
+
+A routed round therefore sizes first. It adds no repeaters for wire
+length, and its setup repair only resizes cells, while slew and capacitance
+misses may still get buffers. Each round writes a candidate database, which
+is extracted at both corners and kept only if it is no worse than the
+round's start in slow-corner setup (worst and total, within 5 ps), in hold
+at either corner, and in its slew and capacitance counts
+(``flow/judge.tcl``). Otherwise the round's start goes on unchanged.
 
 Wire estimates
 --------------

@@ -97,22 +97,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# sizing first, then buffers within what is left of the budget. No flop is
-# added or removed, and the clock tree stays as it is
+# sizing and pin swaps only; no flop is added or removed, and the clock
+# tree stays as it is. Setup repair with buffering stops on this routed
+# database inside the incremental global route (RSZ-0074, failed to build a
+# tree from global routes; seen on r16's final database), so buffers are
+# left out of the rounds
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_timing_summary $summary "eco $round sized $::env(PERIOD) ns"
-if {[worst_slack -max -scene slow] < 0} {
-  lassign [eco_changes $base] added moved resized
-  set left [expr {$budget - $added - $moved - $::env(ECO_RESERVE)}]
-  if {$left > 0} {
-    set percent [expr {100.0 * $left / $base_count}]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning \
-      -skip_buffer_removal -max_buffer_percent $percent
-    report_timing_summary $summary "eco $round buffered $::env(PERIOD) ns"
-  }
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # only new and resized cells are legalized; the rest keep their places
@@ -178,6 +171,10 @@ lassign [eco_changes $base] added moved resized
 puts $summary [format "eco %d against the base: %d added, %d moved, %d resized; %d of a budget of %d" \
   $round $added $moved $resized [expr {$added + $moved}] $budget]
 puts "eco $round: $added added, $moved moved, $resized resized against the base"
+if {$added + $moved > $budget} {
+  close $summary
+  error "eco $round: $added added and $moved moved, over the budget of $budget"
+}
 
 write_db $::env(ECO_TO)
 puts $summary "detailed route violations $violations, antenna violations $antennas"

@@ -134,10 +134,8 @@ export GDS_FILES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_st
 export TM2_PITCH := 200
 
 # timing ECO at ECO_PERIOD on the routed base revision: the rounds may add
-# or move ECO_CHANGE_PERCENT of the base's instances in all, less a reserve
-# for antenna diodes and hold buffers that each round may need at its end
+# or move ECO_CHANGE_PERCENT of the base's instances in all
 export ECO_ROUNDS := 3
 export ECO_CHANGE_PERCENT := 2
-export ECO_RESERVE := 100
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.0
