@@ -166,12 +166,19 @@ xcheck-selftest: $(XCHECK_NETLIST)
 feed-points: $(BUILD)/6_final.odb
 	FEED_DB=$< FEED_TOML=signoff/hornet_hex.power.toml $(OPENROAD) flow/feed_points.tcl
 
-# everything to GDS, the project's own checks on the routed database and
-# netlist, and the whole sign-off (SIGNOFF_ARGS, such as -j 12 --record)
-signoff: final views routed-timing
+# both revisions to GDS, the project's own checks on their routed databases
+# and netlists, and the whole sign-off of each (SIGNOFF_ARGS, such as
+# -j 12 --record). The base revision's verdict does not stop the ECO
+# revision's run; the target fails if either run fails
+signoff: final views routed-timing eco-final
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
 	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
-	signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/6_final.odb
+	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(ECO_BUILD)/6_final.v XCHECK_NETLIST=$(ECO_BUILD)/6_final.v
+	status=0; \
+	signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/hornet_hex_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

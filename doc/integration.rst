@@ -7,6 +7,37 @@ netlist, extracted parasitics and the SDC it was signed off with. The render
 ASIC uses four copies, one per rasterizer channel. What is seen at the ports
 and registers is specified in ``interface.rst``.
 
+Revisions and outline
+---------------------
+
+The block has two revisions from the same RTL. The base revision is closed
+at 7.5 ns. The ECO revision is the base revision's routed database taken to
+7.2 ns by timing ECO rounds that only resize cells (``make eco``), so its
+outline, pins, power grid, macros and clock tree are those of the base
+revision. Which run and commit each revision's views come from is given
+under Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2376.00 x 1583.82 um (3,763,156 um\ :sup:`2`), aspect 1.5002, origin
+       at the lower left corner
+   * - Core
+     - 2353.92 x 1568.70 um, from (11.04, 7.56) um
+   * - Macros
+     - eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (banks) and two
+       ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (stack), inside the core
+   * - Pin layers
+     - Metal2 (north and south edges), Metal3 (east and west edges)
+   * - Supply pins
+     - TopMetal1 straps, see Power
+
+Up to run r18 the die was 2374.08 x 1591.38 um. The pins moved with the die
+edges, and the pin order view (``hornet_hex.pins``) gives their places now.
+
 Clocks and resets
 -----------------
 
@@ -151,6 +182,10 @@ in its ``views`` folder.
    * - ``hornet_hex_slow.spef``, ``hornet_hex_typ.spef``,
        ``hornet_hex_fast.spef``
      - Parasitics extracted by OpenRCX at maximum, nominal and minimum RC.
+   * - ``hornet_hex.pins``
+     - Pin order: the edge, order along the edge, layer and centre of every
+       signal pin. Its committed copy is ``views/hornet_hex.pins``, and the
+       sign-off compares it with the rebuilt one.
    * - ``hornet_hex_slow.lib``, ``hornet_hex_typ.lib``,
        ``hornet_hex_fast.lib``
      - Timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
