@@ -145,7 +145,8 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-set route_options [list -output_drc $eco/reports/eco_${round}_drc.rpt -verbose 1]
+set route_options [list -output_drc $eco/reports/eco_${round}_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION)]
 tee -variable messages [list detailed_route {*}$route_options]
 set violations [route_violations $messages]
 

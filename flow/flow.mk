@@ -116,6 +116,7 @@ export REPAIR_CAP_MARGIN := 20
 export REPAIR_SETUP_MARGIN := 0.1
 # no repeaters for wire length in the routed rounds
 export REPAIR_MAX_WIRE_LENGTH := 100000
+export REPAIR_ROUTE_END_ITERATION := 20
 # setup repair after global routing, with global-route parasitics
 export GRT_SETUP_MARGIN := 0.1
 export FILL_CELLS := sg13g2_fill_2 sg13g2_fill_1

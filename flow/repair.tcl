@@ -41,6 +41,47 @@ proc net_state {} {
 remove_fillers
 set before [net_state]
 
+# the nets of the violations that the last detailed route left lose their
+# wires, so that the router lays them again from their guides rather than
+# repairing the same wires (r19: one Metal2 short against the clock root
+# net stayed through ten rounds)
+set left_nets {}
+foreach report [list $::env(BUILD)/reports/${from}_drc.rpt $::env(BUILD)/reports/${from}_candidate_drc.rpt] {
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.*)$} $source -> name]} {
+            lappend left_nets [string map {\\ {}} $name]
+          }
+        }
+      }
+    }
+    close $channel
+    break
+  }
+}
+set left_nets [lsort -unique $left_nets]
+foreach name $left_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    foreach candidate [$block getNets] {
+      if {[string map {\\ {}} [$candidate getName]] eq $name} {
+        set net $candidate
+        break
+      }
+    }
+  }
+  if {$net eq "NULL"} {
+    error "repair: no net $name of the last route's violations"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair: [llength $left_nets] nets of the last route's violations routed again"
+
 # slew, capacitance, setup and hold with the extracted wires, with margins
 # for the nets that the round changes (REPAIR_*_MARGIN); new and resized
 # cells are legalized among the routed ones. The round sizes first: it
@@ -81,7 +122,10 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-set route_options [list -output_drc $::env(BUILD)/reports/${to}_drc.rpt -verbose 1]
+# the rounds are capped, because a violation that the router cannot mend
+# keeps it in rounds of several minutes each up to its default of 64
+set route_options [list -output_drc $::env(BUILD)/reports/${to}_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION)]
 tee -variable messages [list detailed_route {*}$route_options]
 set violations [route_violations $messages]
 write_db $::env(BUILD)/${to}_routed.odb
