@@ -90,6 +90,16 @@ proc net_state {} {
   return $state
 }
 
+# fillers by master and place, so that those placed again where they were
+# get their names back and count as unchanged
+set fillers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [list [[$inst getMaster] getName] {*}[$inst getLocation]] [$inst getName]
+  }
+}
+set filler_prefix ECO${round}_FILLER_
+
 remove_fillers
 set before [net_state]
 set masters [dict create]
@@ -142,7 +152,7 @@ puts $summary "eco $round: $rerouted nets routed again"
 
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix $filler_prefix $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 set route_options [list -output_drc $eco/reports/eco_${round}_drc.rpt -verbose 1 \
@@ -157,13 +167,27 @@ for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr pass} {
   }
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -allow_congestion
-  filler_placement $::env(FILL_CELLS)
+  filler_placement -prefix $filler_prefix $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
   tee -variable messages [list detailed_route {*}$route_options]
   set violations [route_violations $messages]
 }
 set antennas [check_antennas -report_file $eco/reports/eco_${round}_antenna.rpt]
+
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" || ![string match $filler_prefix* [$inst getName]]} {
+    continue
+  }
+  set key [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $fillers $key]} {
+    $inst rename [dict get $fillers $key]
+    incr renamed
+  }
+}
+puts "eco $round: $renamed fillers back in their places under their names"
+
 set_thread_count $::env(THREADS)
 global_connect
 check_supply_pins
