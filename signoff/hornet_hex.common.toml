@@ -111,3 +111,8 @@ reason = "the band index has five bits for up to 24 bands, and BANDS = 8 uses th
 what = "unread_input"
 names = ["axi_rresp[0]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
 reason = "OKAY and EXOKAY are good and SLVERR and DECERR bad, which RRESP[1] alone tells apart, and command bits 127:125 are reserved (interface.rst)"
+
+# the pin order view, committed for the chip's floorplan, equals the rebuilt one
+[[rebuilt]]
+committed = "views/hornet_hex.pins"
+built = "$build/views/hornet_hex.pins"
