@@ -843,7 +843,12 @@ that lies on a path with less than 0.5 ns of setup slack
 Hold is repaired with a margin of 0.1 ns at both corners. The 7.2 ns ECO
 upsizes cells on setup paths, and a path that shares its start with a
 short path can lose up to about two cell delays at the fast corner (30 to
-50 ps each); r16's margin of 0.03 ns left +0.016 ns at sign-off.
+50 ps each); r16's margin of 0.03 ns left +0.016 ns at sign-off. In r19 the flow
+read +0.100 ns at the fast corner and the sign-off +0.034 ns, so the
+flow's fast-corner hold is about 66 ps optimistic and the ECO has 34 ps to
+spend. The difference was not traced; the SRAM macros' fast views are
+characterized at -55 C and the cells' at -40 C, and the flow loads both
+corners in one session.
 
 Power grid
 ----------
@@ -968,6 +973,16 @@ capacitance scaled to the extraction (``scale_wire_capacitance`` in
 With the scaled estimates (r17) the routed database read -0.465 ns and 554
 slew pins before any routed repair, against -1.437 ns and 1,754 with the
 platform's (r16; ``runs/r17_correlation.rst``).
+
+The flow's routed figures are OpenSTA's with the flow's own OpenRCX
+extraction of each corner (``make routed-timing``). On r19's final database
+they read -0.145 ns at the slow corner, -0.782 ns in all and 6 failing
+endpoints, against the sign-off's -0.131 ns, -0.714 ns and the same 6
+endpoints, and 20 slow-corner slew misses in both. Setup from the flow is
+therefore about 15 ps pessimistic at this size. Along the flow, r19 read
++0.263 ns after the tree, -0.454 ns at global route and -0.291 ns once
+routed and extracted, so the global-route estimate is about 0.16 ns
+pessimistic and the tree's about 0.55 ns optimistic.
 
 Timing budgets
 --------------

@@ -176,6 +176,44 @@ excluded.
      - 0
      - 0 router violations
      -
+   * - r18
+     - one routed repair round on r17's routed database that sized cells
+       only (trial, stopped during its antenna rounds, never extracted)
+     - its own estimate -0.390 ns after the round
+     -
+     -
+     - 0
+     - 0 router violations after the round
+     -
+   * - r19b
+     - global route (r19 without timing-driven placement)
+     - placed +0.226 ns, after the tree +0.019 ns (7.2 ns: -0.126),
+       global route -0.982 ns (7.2 ns: -0.996)
+     - global route -5.96 ns
+     - global route -0.092 ns (fast)
+     - 11
+     -
+     - 1,080,352 um2 at global route
+   * - r19
+     - GDS after one judged repair round on the routed database, whole
+       sign-off (``r19_placement.rst``, ``r19_closure.rst``)
+     - placed +0.341 ns (7.2 ns: +0.137), after the tree +0.263 ns (7.2 ns:
+       +0.071), global route -0.454 ns (7.2 ns: -0.754), routed -0.291 ns
+       before repair; sign-off -0.131 ns (flow at 7.2 ns: -0.445)
+     - sign-off -0.714 ns
+     - sign-off +0.034 ns
+     - 27 (0 router violations after detailed routing)
+     - 0 router violations, DRC and LVS pass
+     - 1,069,070 um2 routed
+   * - eco_r1
+     - first ECO round at 7.2 ns on r19's final database, the ECO
+       revision's final database and views (``eco_r1.rst``)
+     - 7.2 ns: -0.444 ns (flow)
+     - 7.2 ns: -2.739 ns (flow)
+     - flow +0.054 ns (fast)
+     -
+     - 0 router violations
+     - 3 cells resized, 2 moved
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -196,9 +234,14 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 ``r06_rebuffer_chains.rst``, ``r07_place_route.rst``,
 ``r08_channel_registers.rst``, ``r09_place_route.rst``,
 ``r10_reference.rst``, ``r12_back_end.rst``, ``r13_mapping.rst``,
-``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst`` and
-``r17_correlation.rst``. ``r10_placement.png`` and
+``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst``,
+``r17_correlation.rst``, ``r19_placement.rst`` (r19 and r19b to global
+route), ``r19_closure.rst`` and ``eco_r1.rst``. r18 has no record: its database was not
+extracted, and its sizing-only routed round became part of the flow of
+r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
 ``r07_congestion.png`` of r07, and ``r14_layout.png``, ``r15_layout.png`` and
-``r16_layout.png`` are the routed layouts of r14, r15 and r16. ``signoff.csv`` holds the figures of
+``r16_layout.png`` are the routed layouts of r14, r15 and r16.
+``r19_placement.png`` and ``r19_congestion.png`` are of r19 after global
+routing, and ``r19_layout.png`` is its routed layout. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.

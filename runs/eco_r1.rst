@@ -1,0 +1,84 @@
+ECO round 1: sizing at 7.2 ns on r19
+====================================
+
+The round ran ``flow/eco.tcl`` of commit ``a2bf31b`` with the filler
+naming of the commit after it, on r19's final database
+(``build/r19/6_final.odb``) and the views' parasitics of each corner, with
+the settings of the ``eco_round`` rule in ``flow/eco.mk`` (``PERIOD`` 7.2,
+6 threads, detailed routing 12), started by hand rather than by ``make eco``
+because r19's final stage had read the first repair round
+(``FINAL_FROM``). Its result was extracted at both corners and taken through
+``make eco-final`` into ``build/r19/eco``.
+
+Paths taken on
+--------------
+
+At 7.2 ns ten endpoints missed (-0.445 ns, -3.10 ns in all). All are
+registers that capture the stack macro's read data far from the stack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Slack at 7.2 ns
+     - Cause
+   * - the walker's restore and staging registers, the worst
+       ``u_walker.g_restore[1].orient[1]``, ``g_restore[0].orient[1]``,
+       ``g_restore[1].orient[2]``, ``g_restore[0].orient[2]`` and
+       ``staging[25]``
+     - -0.445 ns at worst
+     - 5.57 ns read access, then seven ``sg13g2_buf_16`` repeaters
+       (0.98 ns) across the die
+
+The round first resizes cells and swaps pins, with a setup margin of
+0.05 ns; buffering is left out, because setup repair with buffering stopped
+inside the incremental global route on r16's final database (RSZ-0074).
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the round (its own estimate)
+   * - Setup WNS, slow, 7.2 ns
+     - -0.445
+     - -0.445
+   * - Setup TNS
+     - -3.102
+     - -2.737
+   * - Failing endpoints
+     - 10
+     - 9
+   * - Hold WNS, slow / fast
+     - +0.117 / +0.100
+     - +0.117 / +0.100
+   * - Slew misses, slow
+     - 20
+     - 20
+
+::
+
+    eco 1: 5 nets routed again
+    eco 1 against the base: 0 added, 2 moved, 3 resized; 2 of a budget of 1302
+    detailed route violations 0, antenna violations 0
+    eco 1: 468904 fillers back in their places under their names
+
+Three cells were resized and two moved, 2 of the 1,302 changes that the 2%
+bound allows over all rounds. The detailed router reached 0 violations and
+no antenna violation was left.
+
+@@ECOFINAL@@
+
+Why sizing cannot close it
+--------------------------
+
+The repeaters on the failing paths are already ``sg13g2_buf_16``, and the
+read access of the stack macro takes 5.57 ns of the 7.2 ns, so the paths
+need shorter wires, with the capture registers moved towards the stack's
+pins. Moving the registers is within the
+rules (cells may be moved, no flop added or removed), but their other paths
+then grow, and it was not tried. The second and third rounds of
+``make eco`` were not run, and the ECO revision has not been signed off.
