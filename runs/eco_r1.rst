@@ -70,7 +70,25 @@ Three cells were resized and two moved, 2 of the 1,302 changes that the 2%
 bound allows over all rounds. The detailed router reached 0 violations and
 no antenna violation was left.
 
-@@ECOFINAL@@
+``make eco-final`` built the ECO revision's final database, GDS and views
+from the round. Its own extraction reads -0.444 ns at 7.2 ns, -2.739 ns in
+all, 9 endpoints, hold +0.117 / +0.054 ns (``make routed-timing``).
+
+The whole sign-off run of the ECO revision (``signoff run
+signoff/hornet_hex_eco.toml -D build=build/r19/eco -D base=build/r19 -j 5
+--record``) ended SIGNOFF FAIL with 26 checks passing. Frozen passes
+(ports, logic, clock tree, pins, pin order and outline against r19's final
+database), and so do equivalence with the synthesized netlist, the RTL
+match, DRC, LVS, routing, antennas and the goals, the 2% bound among them::
+
+    cells_added 0, cells_removed 0, cells_resized 3, cells_moved 2,
+    nets_rerouted 137, eco_changed_pct 0.003
+
+Setup fails at -0.430 ns on 9 endpoints (-2.628 ns in all), slew on 20 pins
+and clock slew on one pin, as in the base revision; their rows were added
+to ``signoff/pending`` after the run. Power and IR failed because the
+workload ran at 7.5 ns, and the configuration now passes it
+``+period_ns=7.2``.
 
 Why sizing cannot close it
 --------------------------

@@ -38,6 +38,11 @@ figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_moved) / 65135"
 max = 2
 
+# the power workload runs at the ECO period, as the functional mode signs
+# it off; the feed points come from hornet_hex.power.toml
+[power]
+workload = "test=workload +period_ns=7.2"
+
 # modes, func first as the main one, at the ECO period
 [[mode]]
 name = "func"
