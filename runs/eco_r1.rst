@@ -88,7 +88,9 @@ Setup fails at -0.430 ns on 9 endpoints (-2.628 ns in all), slew on 20 pins
 and clock slew on one pin, as in the base revision; their rows were added
 to ``signoff/pending`` after the run. Power and IR failed because the
 workload ran at 7.5 ns, and the configuration now passes it
-``+period_ns=7.2``.
+``+period_ns=7.2``. A rerun of those five checks alone (``--only
+power,ir,slack,clocks,electrical``) then passed power (72.6 mW) and IR
+(0.47%) and left slack, electrical and clocks open, SIGNOFF PARTIAL.
 
 Why sizing cannot close it
 --------------------------

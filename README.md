@@ -27,19 +27,19 @@ Figures of the base revision come from run r19 (`runs/r19_placement.rst`, `runs/
 | Global-route overflow | none before detailed routing | 27 gcells at the bank channels' ends; detailed routing was started with them (`runs/r19_placement.rst`) | | r19 |
 | Detailed route | no violation | 0 router violations, 0 antenna violations after the repair round; sign-off's routing and antenna checks pass | 0 router violations, 0 antenna violations after round 1 | r19 |
 | DRC, LVS | clean | sign-off passes both (the kit's main decks; the extra decks and density are left out, see Status) | sign-off passes both, the same decks | r19, ECO round 1 |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, worst rail 0.45% (5.4 mV), with the feed points of `signoff/hornet_hex.power.toml` | not run | r19 |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, worst rail 0.45% (5.4 mV), with the feed points of `signoff/hornet_hex.power.toml` | passes, worst rail 0.47% (5.6 mV), in a rerun of power, IR, slack, clocks and electrical with the workload at 7.2 ns | r19, ECO round 1 |
 | ECO changes | at most 2% of instances added or moved, no flop added or removed | | sign-off: 0 added, 0 removed, 2 moved, 3 resized, 137 nets rerouted, 0.003% against the 2% goal; frozen ports, logic, clock tree, pins, pin order and outline pass | ECO round 1 |
 | Cull, descent, bucket, out rate | at least 95% each | 99, 100, 100, 100% | | bench in the r19 sign-off run |
 | Band latency | at most 6 cycles | 4 cycles | | bench in the r19 sign-off run |
 | Coverage | 90% of lines and branches | passes (99.9% of lines, 99.8% of branches) | | r19 sign-off run, and CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20; no output of the three survivors differed from the unchanged RTL over 262 lockstep runs (`make survivors`; a comparison over those runs, not a proof) | | r19 sign-off run, and CI |
-| Whole sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass and 4 are N/A; slack, electrical and clocks are open and listed in `signoff/pending` (run 1 was SIGNOFF FAIL from the clock slew alone, before its pending row) | not signed off: SIGNOFF FAIL in its one whole run (26 checks pass): slack, electrical and clocks, whose rows were added to `signoff/pending` after it, and power and IR, because the power workload ran at 7.5 ns (the configuration now runs it at 7.2 ns) | r19, ECO round 1 |
+| Whole sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass and 4 are N/A; slack, electrical and clocks are open and listed in `signoff/pending` (run 1 was SIGNOFF FAIL from the clock slew alone, before its pending row) | not signed off: SIGNOFF FAIL in its one whole run (26 checks pass): slack, electrical and clocks, whose rows were added to `signoff/pending` after it, and power and IR, because the power workload ran at 7.5 ns; with the workload at 7.2 ns a rerun of those five checks passed power (72.6 mW) and IR and left the other three open, SIGNOFF PARTIAL | r19, ECO round 1 |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size (frozen at `4dba3d4`), the self-checking testbench (eleven runs, coverage and mutant bars met in CI, the surviving mutants compared in lockstep with `make survivors`), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement with the merger beside its port, the clock tree, global and detailed routing and judged repair rounds on the routed database to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. The die is 3:2. In r19's whole sign-off run DRC (the kit's main decks), LVS, antenna, routing, IR drop, equivalence with the synthesized netlist and the RTL, crossings, gate-level simulation, bench, coverage and mutants pass.
 
-Open, the base revision (not signed off), each in `signoff/pending` with its figure and cause:
+Open, the base revision (not signed off); the first three items are in `signoff/pending` with their figures and causes:
 
 - Setup at 7.5 ns misses by 0.131 ns on 6 of 15,988 endpoints (sign-off, func mode, slow corner). All six are the walker's restore and staging registers fed by the stack macro `u_stack.u_lo`: its read data arrives 5.57 ns after its clock and crosses the die through seven `sg13g2_buf_16` repeaters, because these registers take read data bits that also feed other loads and are placed with the walker rather than beside the stack's pins (`runs/r19_closure.rst`). Holding them at the stack, as `flow/channels.tcl` holds the registers that alone capture a macro output, is the next fix; sizing cannot close these paths.
 - 20 slow-corner pins break their slew limit, the worst the stack input `u_stack.u_hi/A_DIN[8]` (1.185 ns against its Liberty limit of 0.595 ns). r19 ran one of the flow's two routed repair rounds; the second, which sees the first round's nets routed, was left out for time.
@@ -50,7 +50,7 @@ Open, the base revision (not signed off), each in `signoff/pending` with its fig
 Open, the ECO revision:
 
 - 7.2 ns is open. After ECO round 1 the ECO revision misses by 0.430 ns on 9 endpoints at sign-off (-2.628 ns in all; flow -0.444 ns), the same stack read paths as at 7.5 ns. Sizing cannot close them, setup repair with buffering stops inside the incremental global route (RSZ-0074), and moving the capture registers towards the stack was not tried. Rounds 2 and 3 were not run (`runs/eco_r1.rst`).
-- The ECO revision's one whole sign-off run ended SIGNOFF FAIL (26 checks pass, frozen, equivalence and the 2% goal among them): slack, electrical and clocks, listed in `signoff/pending` after it, and power and IR, because the workload ran at 7.5 ns; the configuration now runs it at 7.2 ns. Release 1.0 is not marked, and the netlist freeze of the base revision is not declared, since neither revision is signed off.
+- The ECO revision's one whole sign-off run ended SIGNOFF FAIL (26 checks pass, frozen, equivalence and the 2% goal among them): slack, electrical and clocks, listed in `signoff/pending` after it, and power and IR, because the workload ran at 7.5 ns. With the workload at 7.2 ns, a rerun of those five checks passed power and IR and left the other three open (SIGNOFF PARTIAL); no whole run has been made since. Release 1.0 is not marked, and the netlist freeze of the base revision is not declared, since neither revision is signed off.
 
 Open, both:
 
