@@ -9,8 +9,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the register that alone drives a macro input or captures a macro output,
-# and the pin's x
+# the register that alone drives a macro input, or the registers that are
+# the only loads of a macro output (at most CHANNEL_CAPTURE_MAX of them),
+# and the pin's x. A read data bit that is captured by several copies, such
+# as the walker's staged orientation and its two per-axis copies, has all
+# of them held: in run r19 they were left free, and the stack's read data
+# crossed the die through seven repeaters to reach them (-0.131 ns)
 proc pin_registers {macro macros} {
   set registers {}
   foreach iterm [$macro getITerms] {
@@ -32,9 +36,20 @@ proc pin_registers {macro macros} {
         set foreign 1
       }
     }
-    set cell [lindex $cells 0]
-    if {!$foreign && [llength $cells] == 1 && [[$cell getMaster] isSequential]} {
-      lappend registers [list $cell [[$iterm getBBox] xMin]]
+    if {$foreign || [llength $cells] == 0} {
+      continue
+    }
+    set sequential 1
+    foreach cell $cells {
+      if {![[$cell getMaster] isSequential]} {
+        set sequential 0
+      }
+    }
+    set most [expr {[$mterm getIoType] eq "OUTPUT" ? $::env(CHANNEL_CAPTURE_MAX) : 1}]
+    if {$sequential && [llength $cells] <= $most} {
+      foreach cell $cells {
+        lappend registers [list $cell [[$iterm getBBox] xMin]]
+      }
     }
   }
   return $registers

@@ -20,6 +20,67 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the tree builder leaves a register now and then on a trunk net, beside
+# the next level's buffers (27 in run r19's tree): clocked a level early,
+# through a trunk wire up to 530 um long. One of them, stack_enable in the
+# stack channel, was fed round the stack's upper macro and missed the
+# sign-off's 150 ps clock-pin slew at the typical corner (155 ps). Each
+# such register gets a leaf buffer of its own beside it. Clock gates on
+# trunk nets are where the builder means them to be and stay
+proc clock_strays {} {
+  set strays {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] in $::env(CTS_BUFFERS)} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        set gate 0
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL" &&
+              [[$other getNet] getSigType] eq "CLOCK"} {
+            set gate 1
+          }
+        }
+        if {!$gate} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {$buffers > 0} {
+      lappend strays {*}$sinks
+    }
+  }
+  return $strays
+}
+set index 0
+foreach iterm [clock_strays] {
+  set inst [$iterm getInst]
+  set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "cts: no timing pin for the clock pin of [$inst getName]"
+  }
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $::env(CTS_STRAY_BUFFER) -load_pins $pin \
+    -location [list [micron [$box xMin]] [micron [$box yMin]]] \
+    -buffer_name clkleaf_$index -net_name clkleafnet_$index
+  incr index
+}
+if {[llength [clock_strays]] != 0} {
+  error "cts: registers still on trunk nets after their leaf buffers"
+}
+puts "cts: $index registers on trunk nets given a leaf buffer ($::env(CTS_STRAY_BUFFER))"
+estimate_parasitics -placement
 detailed_placement
 
 # port budgets follow the built tree, so the constraints are read again

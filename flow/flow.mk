@@ -79,6 +79,8 @@ export PLACE_ROUTABILITY_DRIVEN := 1
 # the east end of the centre channel, beside the rast_ pins, over an area
 # that they fill to this density, leaving room for their logic
 export MERGE_AREA_DENSITY := 0.3
+# registers that are the only loads of a macro output, held at its pin
+export CHANNEL_CAPTURE_MAX := 4
 # each SRAM input on a shared net gets a buffer of its own beside the pin,
 # so that hold delay for the macro goes on that branch alone
 export BRANCH_BUFFER := sg13g2_buf_2
@@ -95,6 +97,9 @@ export CTS_BUFFERS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE := 100
+# the leaf buffer given to each register that the tree builder leaves on a
+# trunk net (flow/cts.tcl)
+export CTS_STRAY_BUFFER := sg13g2_buf_4
 
 # global route
 export ROUTE_LAYERS := Metal2-Metal5

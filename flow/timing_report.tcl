@@ -29,6 +29,21 @@ proc path_slack {paths} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# the worst clock-pin slew of the standard-cell registers (macros aside),
+# which sign-off holds to 150 ps at the typical corner; on run r19 the
+# slow corner read 1.25 times the typical (0.194 against 0.155 ns)
+proc register_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc report_timing_summary {file label} {
   set macros [list $::env(BANK_MACRO) $::env(STACK_MACRO)]
   set sram_inputs [macro_pins $macros *]
@@ -49,6 +64,7 @@ proc report_timing_summary {file label} {
   lappend lines [slack_line "rast_ready to B_REN setup slow" [path_slack $paths]]
   set paths [find_timing_paths -from [get_ports rast_ready] -path_delay max -scenes slow]
   lappend lines [slack_line "rast_ready setup slow" [path_slack $paths]]
+  lappend lines [slack_line "register clock pin slew slow" [register_clock_slew]]
   lappend lines [format "%-34s %9d" "max slew violations" [sta::max_slew_violation_count]]
   lappend lines [format "%-34s %9d" "max capacitance violations" [sta::max_capacitance_violation_count]]
   puts $file [join $lines "\n"]
