@@ -5,6 +5,11 @@ set round $::env(ECO_ROUND)
 set eco $::env(ECO_BUILD)
 read_db $::env(ECO_FROM)
 load_liberty
+# parasitics ahead of the constraints, whose port budgets take the mean
+# clock arrival as they are read
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_FROM_SPEF_[string toupper $corner])
+}
 load_timing
 set ::clock_tree_built 1
 load_constraints

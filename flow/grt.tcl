@@ -37,6 +37,11 @@ set overflow [route_overflow $messages]
 # more than the global-route estimate on long nets. The repairs work on the
 # routed estimate, and only the nets that they and legalization touch are
 # routed again
+# the port budgets take the mean clock arrival as the constraints are read,
+# so they are read again once the clock nets have parasitics
+estimate_parasitics -global_routing
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental -allow_congestion

@@ -51,6 +51,9 @@ set before [summary_figures $lines]
 
 read_db $build/$candidate.odb
 load_liberty
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/${candidate}_$corner.spef
+}
 load_timing
 set ::clock_tree_built 1
 load_constraints

@@ -5,6 +5,11 @@ set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
 read_db $::env(BUILD)/$from.odb
 load_liberty
+# parasitics ahead of the constraints, whose port budgets take the mean
+# clock arrival as they are read
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/${from}_$corner.spef
+}
 load_timing
 set ::clock_tree_built 1
 load_constraints

@@ -6,9 +6,13 @@ load_liberty
 set ::clock_tree_built 1
 set summary [open $::env(BUILD)/reports/6_timing.rpt w]
 
-# the base period and the ECO period on the same routed database; the
-# parasitics are read after each constraint set, because a port load set
-# after them is timed wrongly
+# the base period and the ECO period on the same routed database. The
+# parasitics are read before the first constraint set too, because the port
+# budgets take the mean clock arrival when the constraints are read, and
+# after each, because a port load set after them is timed wrongly
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/views/$::env(DESIGN)_$corner.spef
+}
 foreach period [list $::env(PERIOD) $::env(ECO_PERIOD)] {
   set ::env(PERIOD) $period
   load_timing
