@@ -175,6 +175,8 @@ signoff: final views routed-timing eco-final
 	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/6_final.odb
 	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(ECO_BUILD)/6_final.v XCHECK_NETLIST=$(ECO_BUILD)/6_final.v
+	$(MAKE) views-check views-check-selftest
+	$(MAKE) BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_LAST) PERIOD=$(ECO_PERIOD) views-check
 	status=0; \
 	signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/hornet_hex_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) $(SIGNOFF_ARGS) || status=1; \

@@ -205,8 +205,7 @@ The base revision's views were written from run r19's final database
 (``build/r19``, flow of commit ``a2bf31b``, ``runs/r19_closure.rst``), and
 the ECO revision's by ``make eco-final`` from its first ECO round
 (``build/r19/eco``, ``runs/eco_r1.rst``), at 7.2 ns. Neither revision is
-signed off. The port timing of the Liberty views has not been compared
-with the block's own timing in this revision of the notes.
+signed off.
 
 .. list-table:: Clock insertion delay, mean arrival at the registers, r19
    :header-rows: 1
@@ -233,8 +232,36 @@ loaded, because with several corners loaded the fast model takes the slow
 corner's clock-to-output and would hide hold misses at the chip level. Clocks
 are propagated, so every arc includes the block's clock tree from the ``clk``
 or ``ring_clk`` pin. The models are written from the constraints above less
-three kinds of settings. The clock pins get no driving cell, because the
-chip's clock tree drives them and ``write_timing_model`` would add that cell's
-delay to every arc from the clock. The clock uncertainty and the derates are
-left to the chip's own timing, which applies them to the block's arcs. The
-models hold the ``func`` mode only.
+three kinds of settings. No port gets a driving cell, because the chip's own
+cells drive the ports and ``write_timing_model`` would add that cell's delay
+to every arc from the port. The clock uncertainty and the derates are left to
+the chip's own timing, which applies them to the block's arcs. The models
+hold the ``func`` mode only.
+
+``make views-check`` compares the slow model with the block at the slow
+corner (``flow/view_check.tcl``). OpenROAD times the final database with the
+slow parasitics and the model constraints, and OpenSTA times the model as the
+only cell of a generated wrapper whose ports connect one to one, with the
+same constraints. For every input the check takes the worst setup and hold
+slack of the paths from it, for every output those of the paths to it, per
+clock, and it fails on a port or a slack that only one side has, or on a
+difference above 5 ps. The table is ``reports/views_check_slow.rpt`` in the
+build folder. Two settings are changed for the comparison. A port delay that
+counts from a register's clock pin gets that pin's clock arrival in the block
+instead, since the wrapper has no such pin. ``set_max_delay`` loses
+``-ignore_clock_latency`` on both sides, because the model holds the capture
+clock's latency inside its setup arcs, where the option cannot remove it. A
+chip that bounds ``rst_n`` or ``ring_rst_n`` with ``-ignore_clock_latency``
+against the models therefore reads the reset synchronizers' clock latency,
+about 2.06 ns on ``clk`` and 0.35 ns on ``ring_clk`` at the slow corner, as
+extra slack. ``make views-check-selftest`` runs the check on the view, which
+must pass, and on copies with one setup table or one clock-to-output table
+shifted by 0.5 ns or one port renamed, which must fail.
+
+r19's slow view was written while the data inputs still had their driving
+cell, which the wrapper then adds a second time, and it fails the check by 3
+to 23 ps at every input (``rast_ready`` the worst). A slow view written again
+from r19's final database with the present flow matches the block on all 748
+slacks of its 404 signal ports within 0.6 ps, and so does one from the ECO
+revision's. The views in ``build/r19`` and ``build/r19/eco`` have not been
+written again.

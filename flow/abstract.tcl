@@ -60,29 +60,36 @@ load_constraints
 write_sdc -no_timestamp $views/$::env(DESIGN).sdc
 
 # constraints of the timing models
-# the clock ports lose their driving cell, which write_timing_model would add
-# to every arc from the clock, and the derates and uncertainty go, because the
-# chip's own timing applies them at the block's pins
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+# every port loses its driving cell, whose delay write_timing_model would
+# add to the port's arcs while the chip times its own driver there, and the
+# derates and uncertainty go, because the chip's own timing applies them at
+# the block's pins
 set dropped 0
 set kept {}
+set command {}
 set channel [open $views/$::env(DESIGN).sdc]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+  lappend command $line
+  if {[string index $line end] eq "\\"} {
+    continue
+  }
+  set text [join $command "\n"]
+  set command {}
+  if {[regexp {^set_driving_cell } $text]} {
     incr dropped
-  } elseif {![regexp {^(set_timing_derate|set_clock_uncertainty) } $line]} {
-    lappend kept $line
+  } elseif {![regexp {^(set_timing_derate|set_clock_uncertainty) } $text]} {
+    lappend kept $text
   }
 }
 close $channel
-if {$dropped != [llength $clock_ports]} {
-  error "model constraints: $dropped driving cells dropped for clock ports $clock_ports"
+if {$dropped == 0} {
+  error "model constraints: $views/$::env(DESIGN).sdc has no set_driving_cell"
 }
+set left [llength [lsearch -all $kept "*set_driving_cell*"]]
+if {$left} {
+  error "model constraints: $left set_driving_cell commands left after dropping $dropped"
+}
+puts "model constraints: $dropped driving cells dropped"
 set channel [open $::env(BUILD)/6_model.sdc w]
 puts $channel [join $kept "\n"]
 close $channel

@@ -1,4 +1,4 @@
-.PHONY: final views routed-timing
+.PHONY: final views routed-timing views-check views-check-selftest
 
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds
 
@@ -61,3 +61,13 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_model_%.hash
 # routed timing at the base and the ECO period, with the views' parasitics
 routed-timing: $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
 	$(call run_stage,$(OPENROAD) flow/routed_timing.tcl,6_timing)
+
+# the slow view in a wrapper against the block, port by port
+VIEW_CHECK_INPUTS := $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_slow.spef $(BUILD)/6_final.odb $(BUILD)/6_model.sdc
+VIEW_CHECK_SELFTEST ?= $(BUILD)/view_check_selftest
+
+views-check: $(VIEW_CHECK_INPUTS)
+	VIEW_LIB=$< VIEW_CHECK=$(BUILD)/reports/views_check_slow $(OPENROAD) flow/view_check.tcl
+
+views-check-selftest: $(VIEW_CHECK_INPUTS)
+	SELFTEST_BUILD=$(VIEW_CHECK_SELFTEST) bash tests/cases/view_check/run.sh $<
