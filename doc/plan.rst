@@ -799,7 +799,12 @@ The bank array (about 1550 x 870 um) lies against the east edge, banks 1 and
 3 north of the centre channel and banks 0 and 2 south of it. The stack pair
 runs along the south edge of the west half. The registers at the macro pins
 are placed in their channels before global placement (run r08), so that the
-lanes and read data enter and leave by the channel ends.
+lanes and read data enter and leave by the channel ends. These are the
+register that alone drives a macro input and every register that is an only
+load of a macro output, up to four a pin. The stack's orientation bits are
+captured three times, once for the staging register and once for each
+axis, and until r20 these copies were placed with the walker, so that the
+read data crossed the die through seven repeaters (-0.131 ns in r19).
 
 Pins are placed by edge: ``cmd_*`` north over the west half, ``axi_*`` west,
 ``rast_*`` east at the centre, ``ring_*`` and ``scan_*`` south, and ``clk``
@@ -844,11 +849,13 @@ Hold is repaired with a margin of 0.1 ns at both corners. The 7.2 ns ECO
 upsizes cells on setup paths, and a path that shares its start with a
 short path can lose up to about two cell delays at the fast corner (30 to
 50 ps each); r16's margin of 0.03 ns left +0.016 ns at sign-off. In r19 the flow
-read +0.100 ns at the fast corner and the sign-off +0.034 ns, so the
-flow's fast-corner hold is about 66 ps optimistic and the ECO has 34 ps to
-spend. The difference was not traced; the SRAM macros' fast views are
-characterized at -55 C and the cells' at -40 C, and the flow loads both
-corners in one session.
+read +0.100 ns at the fast corner and the sign-off +0.034 ns. Most of that
+difference came from the order in which the flow read constraints and
+parasitics. The port budgets take the registers' mean clock arrival when
+the SDC is read, and the flow read it before any parasitics, so the inputs'
+minimum delays counted from an unloaded tree. With the parasitics read
+first, from global routing on, the flow reads +0.054 ns on r19's final
+database, 20 ps above the sign-off.
 
 Power grid
 ----------
@@ -905,7 +912,13 @@ because the kit's fanout limit of 8 binds clock nets as well, and with trunk
 buffers at least every 100 um. ``sg13g2_buf_16`` drives the root, and
 ``sg13g2_buf_4`` to ``sg13g2_buf_16`` the branches. The tree builder gives
 the SRAM clock pins and the clock gates a tree of their own and balances its
-latency against the registers' tree with delay buffers. The constraints are read again once the tree is
+latency against the registers' tree with delay buffers. A register that
+the builder leaves on a trunk net, beside the next level's buffers, gets a
+leaf buffer (``sg13g2_buf_4``) of its own beside it. r19's tree had 27 such
+registers, fed a level early by trunk wires up to 530 um long, and one of
+them (``stack_enable``, in the stack channel, fed round the upper stack
+macro) missed the 150 ps clock-pin slew at the typical corner. The stage
+reports give the worst clock-pin slew of the registers. The constraints are read again once the tree is
 built, so that the port budgets count from the registers' mean clock
 arrival, and setup and hold are then repaired at both corners with the scan
 enable left free, which gives the shift paths their hold repair as well.
