@@ -119,6 +119,10 @@ export ANTENNA_ROUTE_ROUNDS := 3
 export REPAIR_SLEW_MARGIN := 20
 export REPAIR_CAP_MARGIN := 20
 export REPAIR_SETUP_MARGIN := 0.1
+# routed hold repair: setup slack that it leaves, and the delay cells that
+# it may not use
+export REPAIR_HOLD_SETUP_MARGIN := 0.2
+export HOLD_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # no repeaters for wire length in the routed rounds
 export REPAIR_MAX_WIRE_LENGTH := 100000
 export REPAIR_ROUTE_END_ITERATION := 20

@@ -100,7 +100,14 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
   -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# hold repair keeps REPAIR_HOLD_SETUP_MARGIN of setup slack and uses plain
+# buffers. In r20's first round a delay cell on the branch from rast_ready
+# to a bank's B_REN, estimated to leave +0.003 ns of setup, read -0.409 ns
+# once routed and extracted, and the round was not kept
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use $::env(DONT_USE)
 detailed_placement
 report_timing_summary $summary "repaired $::env(PERIOD) ns"
 
