@@ -970,8 +970,14 @@ length, and its setup repair only resizes cells, while slew and capacitance
 misses may still get buffers. Each round writes a candidate database, which
 is extracted at both corners and kept only if it is no worse than the
 round's start in slow-corner setup (worst and total, within 5 ps), in hold
-at either corner, and in its slew and capacitance counts
+at either corner, and in its slew and capacitance misses counted together
 (``flow/judge.tcl``). Otherwise the round's start goes on unchanged.
+
+Hold repair in a routed round uses plain buffers, not delay cells, and
+leaves 0.2 ns of setup slack on the paths that it delays. ``rast_ready``
+reaches the banks' ``B_REN`` with a window of about 0.4 ns between its
+setup and hold checks, and in r20's first round a delay cell on that branch,
+estimated to leave +0.003 ns of setup, read -0.409 ns once routed.
 
 Wire estimates
 --------------
