@@ -264,4 +264,6 @@ to 23 ps at every input (``rast_ready`` the worst). A slow view written again
 from r19's final database with the present flow matches the block on all 748
 slacks of its 404 signal ports within 0.6 ps, and so does one from the ECO
 revision's. The views in ``build/r19`` and ``build/r19/eco`` have not been
-written again.
+written again. Run r20's views, written by ``make views`` with the present
+flow, pass the check: 748 slacks of 404 signal ports within 0.6 ps, the
+worst at ``rast_data[14]`` setup.

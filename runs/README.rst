@@ -214,6 +214,17 @@ excluded.
      -
      - 0 router violations
      - 3 cells resized, 2 moved
+   * - r20
+     - GDS without a kept routed repair round (both rejected by their
+       judge), whole sign-off (``r20_placement.rst``, ``r20_closure.rst``)
+     - placed +0.273 ns (7.2 ns: +0.168), after the tree +0.141 ns (7.2 ns:
+       +0.036), global route -0.223 ns (7.2 ns: -0.523), routed +0.091 ns
+       (7.2 ns: -0.028)
+     - global route -1.10 ns, routed 0
+     - routed -0.076 ns (slow), -0.046 ns (fast)
+     - 117 (0 router violations after detailed routing)
+     - 0 router violations
+     - 1,079,983 um2 routed
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -236,12 +247,13 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 ``r10_reference.rst``, ``r12_back_end.rst``, ``r13_mapping.rst``,
 ``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst``,
 ``r17_correlation.rst``, ``r19_placement.rst`` (r19 and r19b to global
-route), ``r19_closure.rst`` and ``eco_r1.rst``. r18 has no record: its database was not
+route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
+``r20_closure.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
 ``r07_congestion.png`` of r07, and ``r14_layout.png``, ``r15_layout.png`` and
 ``r16_layout.png`` are the routed layouts of r14, r15 and r16.
 ``r19_placement.png`` and ``r19_congestion.png`` are of r19 after global
-routing, and ``r19_layout.png`` is its routed layout. ``signoff.csv`` holds the figures of
+routing, and ``r19_layout.png`` is its routed layout; the same for r20. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.

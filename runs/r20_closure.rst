@@ -106,3 +106,32 @@ Neither round was kept, so r20's final database is its routed database
 without repair (``make final FINAL_FROM=build/r20/5_2_repair.odb``, which is
 the judged copy of ``5_route``). The second round of ``make repair`` was not
 run, since it starts from the same database.
+
+Sign-off
+--------
+
+``signoff run signoff/hornet_hex.toml -D build=build/r20 -j 11 --record``
+on the final database. Setup passes at every corner in both modes, and so
+do clocks (clock-pin slew, port skew), routing, IR drop, LVS, equivalence,
+crossings, gate-level simulation, bench, coverage and mutants. Open::
+
+    fail hold/func/slow_1p08V_125C: -0.055282 ns (at least 0),
+      bank_a_write_data[254]$_DFF_P_/Q to u_bank3.u_hi/A_DIN[30]; 7 of 15983 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.081036 ns (at least 0),
+      rast_ready to u_bank2.u_hi/B_REN; 12 of 15983 endpoints miss
+    fail slew/func/slow_1p08V_125C: 99 pins over; worst _70275_/A2 1.586 ns (at most 1)
+    fail nets: 131 nets break an antenna rule
+
+The antenna check had no pending row when it ran, since the flow repairs
+antennas only in the routed rounds; the row was added during the run.
+SIGNOFF_RESULT
+
+At 7.2 ns, r20's final database reads -0.028 ns on 8 endpoints, -0.118 ns in
+all (``make routed-timing``; r19 -0.445 ns on 10), the ECO's starting point
+once the base revision is repaired.
+
+The project's own checks on the final database pass: floorplan (52.84%,
+die aspect 1.5002, 17 chains, longest 476), scan shift (17 chains, 7,711
+flops, 957 shift cycles), four-state reset simulation (no unknown control
+output) and the slow view against the block (748 slacks of 404 ports within
+0.6 ps).
