@@ -124,7 +124,14 @@ crossings, gate-level simulation, bench, coverage and mutants. Open::
 
 The antenna check had no pending row when it ran, since the flow repairs
 antennas only in the routed rounds; the row was added during the run.
-SIGNOFF_RESULT
+The run ended::
+
+    SIGNOFF FAIL hornet_hex (not signed off): 27 passed; failed: antenna;
+    open: slack, electrical; not applicable: frozen, levels, faults, record
+
+DRC (the kit's main decks, 0 violations), LVS and IR drop (0.57% at 70.1 mW)
+pass. Setup's worst is +0.073 ns, the worst clock-pin slew 43.9 ps at the
+typical corner (r19: 155.26 ps), clock skew 1.22 ns (r19: 0.84 ns).
 
 At 7.2 ns, r20's final database reads -0.028 ns on 8 endpoints, -0.118 ns in
 all (``make routed-timing``; r19 -0.445 ns on 10), the ECO's starting point

@@ -18,25 +18,25 @@ Figures of the base revision come from run r20 (`runs/r20_placement.rst`, `runs/
 
 | Target | Specification | Base revision, 7.5 ns (r20) | ECO revision, 7.2 ns | Run and commit |
 | --- | --- | --- | --- | --- |
-| Core clock | 7.5 ns base, 7.2 ns ECO | sign-off setup passes at every corner in both modes; flow +0.091 ns, no failing endpoint (r19: sign-off -0.131 ns on 6 endpoints) | r20's final database at 7.2 ns: -0.028 ns on 8 endpoints, -0.118 ns in all (flow); ECO round 1 on r19: sign-off -0.430 ns on 9 endpoints | r20, `d43c5fd`; ECO round 1 `runs/eco_r1.rst` |
+| Core clock | 7.5 ns base, 7.2 ns ECO | sign-off setup passes at every corner in both modes, worst +0.073 ns; flow +0.091 ns, no failing endpoint (r19: sign-off -0.131 ns on 6 endpoints) | r20's final database at 7.2 ns: -0.028 ns on 8 endpoints, -0.118 ns in all (flow); ECO round 1 on r19: sign-off -0.430 ns on 9 endpoints | r20, `d43c5fd`; ECO round 1 `runs/eco_r1.rst` |
 | Hold, slow and fast | 50 ps uncertainty | sign-off -0.055 ns on 7 endpoints at the slow corner (a bank's write data into `u_bank3.u_hi/A_DIN[30]`) and -0.081 ns on 12 at the fast corner (`rast_ready` into `u_bank2.u_hi/B_REN`); flow -0.076 ns (slow) and -0.046 ns (fast) at two SRAM inputs (`signoff/pending`) | on r19: passes at every corner, worst +0.034 ns | r20 |
 | `rast_ready` to bank `B_REN` | 65% input delay | +0.371 ns (flow); every `rast_ready` path +0.091 ns | | r20 |
-| Clock-pin slew | 150 ps at the typical corner | sign-off passes (clock-pin slew, port skew, tree); flow 0.064 ns at the slow corner | on r19: 155.26 ps (`signoff/pending`) | r20 |
+| Clock-pin slew | 150 ps at the typical corner | sign-off passes (clock-pin slew 43.9 ps at typical, port skew, tree); clock skew 1.22 ns, insertion 2.51 ns at the slow corner; flow 0.064 ns at the slow corner | on r19: 155.26 ps (`signoff/pending`) | r20 |
 | Slew and capacitance | Liberty and SDC limits | sign-off 99 slow-corner and 3 typical-corner slew pins, the worst `_70275_/A2` 1.586 ns against 1 ns, no capacitance miss; flow 95 slew pins, no capacitance miss (`signoff/pending`) | on r19: 20 slew pins | r20 |
-| Cells | about 32,000 standard cells as placed | 65,627 placed cells on the routed database (`make check-floorplan`); 52,070 at synthesis, within the sign-off's size check (`doc/plan.rst`, Size; r19's breakdown there) | the base count plus the ECO's changes | r20 |
+| Cells | about 32,000 standard cells as placed | 65,627 placed cells on the routed database (sign-off and `make check-floorplan`); 52,070 at synthesis, within the sign-off's size check (`doc/plan.rst`, Size; r19's breakdown there) | the base count plus the ECO's changes | r20 |
 | Outline | die 3:2 (aspect 1.497 to 1.503, at most 3,778,100 um2), 52% utilization | die 2376.00 x 1583.82 um, aspect 1.5002, 3,763,156 um2; core 2353.92 x 1568.70 um; 52.84% on the routed database | the same | r20, `5fcadb7` |
 | Scan chains | at most 512 flops, one clock each | 16 of 475 or 476 (`clk`), one of 97 (`ring_clk`) | the same | r20 |
 | Global-route overflow | none before detailed routing | 117 gcells at the bank channels' ends; detailed routing was started with them and ended clean (`runs/r20_placement.rst`) | | r20 |
 | Detailed route | no violation | 0 router violations in 8 rounds; sign-off routing passes, antenna fails on 131 nets (ratios up to 327.81 against 200), because the flow repairs antennas in the routed rounds and none was kept (`signoff/pending`) | on r19: 0 router and antenna violations after round 1 | r20 |
-| DRC, LVS | clean | SIGNOFF_DRC (the kit's main decks; the extra decks and density are left out, see Status) | on r19: sign-off passes both | r20 |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, with the feed points of `signoff/hornet_hex.power.toml` | on r19: 0.47% | r20 |
+| DRC, LVS | clean | sign-off passes both, 0 DRC violations (the kit's main decks; the extra decks and density are left out, see Status) | on r19: sign-off passes both | r20 |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, worst rail 0.57% at 70.1 mW, with the feed points of `signoff/hornet_hex.power.toml` | on r19: 0.47% | r20 |
 | ECO changes | at most 2% of instances added or moved, no flop added or removed | | on r19: 0 added, 0 removed, 2 moved, 3 resized, 0.003% against the 2% goal | ECO round 1 |
 | Cull, descent, bucket, out rate | at least 95% each | passes (bench in the sign-off run) | | bench in the r20 sign-off run |
 | Band latency | at most 6 cycles | passes (bench in the sign-off run) | | bench in the r20 sign-off run |
 | Coverage | 90% of lines and branches | passes | | r20 sign-off run, and CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | passes; no output of the three survivors differed from the unchanged RTL over 262 lockstep runs (`make survivors`; a comparison over those runs, not a proof) | | r20 sign-off run, and CI |
 | Liberty views | port timing of the views as the block's | slow view within 5 ps of the block on every port: 748 slacks of 404 signal ports within 0.6 ps (`make views-check`) | | r20 |
-| Whole sign-off | SIGNOFF PASS | not signed off: SIGNOFF_VERDICT | not signed off: on r19, SIGNOFF FAIL in its one whole run; a rerun of five checks with the workload at 7.2 ns passed power and IR, SIGNOFF PARTIAL | r20, ECO round 1 |
+| Whole sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass and 4 are N/A; antenna failed (its row was added to `signoff/pending` during the run), slack (hold) and electrical are open in `signoff/pending` | not signed off: on r19, SIGNOFF FAIL in its one whole run; a rerun of five checks with the workload at 7.2 ns passed power and IR, SIGNOFF PARTIAL | r20, ECO round 1 |
 
 ## Status
 
@@ -83,6 +83,6 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 ## Building and tests
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with two judged routed rounds, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, and the self-tests on the base revision), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r19 used `-j 6 --record`). The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with two judged routed rounds, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, and the self-tests on the base revision), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r20 used `-j 11 --record`). The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the committed cases are what the generator writes, runs `signoff run signoff/hornet_hex.toml --only lock,design,bench,coverage,mutants`, builds the flow through global placement, runs `signoff run --early` on that database, runs the floorplan check and its self-test, runs the scan shift and reset simulations' self-tests (the latter on the synthesized netlist), and runs the lockstep check of the surviving mutants and its self-test (`make survivors`, `make survivors-selftest`). It took 20 to 31 minutes in the last runs on a clean clone.
