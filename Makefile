@@ -58,25 +58,25 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 
 $(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl flow/branches.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/branches.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,3_place)
 
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/cts.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(BUILD)/5_1_grt.hash: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/grt.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,5_1_grt)
 
 $(BUILD)/5_route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl $<,"$$(openroad -version)")
+	$(call stamp,flow/route.tcl flow/antennas.tcl flow/common.tcl $<,"$$(openroad -version)")
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call run_stage,$(OPENROAD) flow/route.tcl,5_route)
@@ -100,7 +100,7 @@ define repair_round
 .PRECIOUS: $(BUILD)/$(2)_candidate_extract_%.hash
 
 $(BUILD)/$(2)_candidate.hash: $(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef FORCE
-	$$(call stamp,flow/repair.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
+	$$(call stamp,flow/repair.tcl flow/macro_hold.tcl flow/antennas.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
 
 $(BUILD)/$(2)_candidate.odb: $(BUILD)/$(2)_candidate.hash
 	$$(call run_stage,REPAIR_FROM=$(1) REPAIR_TO=$(2)_candidate $$(OPENROAD) flow/repair.tcl,$(2)_candidate)

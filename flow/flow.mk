@@ -90,6 +90,12 @@ export SETUP_MARGIN := 0.3
 # upsize cells on short paths (about two cell steps at the fast corner)
 # without a hold miss; r16's 0.03 ns left +0.016 ns at sign-off
 export HOLD_MARGIN := 0.1
+# hold delay at the SRAM inputs (flow/macro_hold.tcl): the setup slack that
+# it leaves at the pin, its rounds, and the slow corner's delay over the
+# fast corner's for the kit's delay cells (Liberty, about 2.2)
+export MACRO_HOLD_SETUP_MARGIN := 0.2
+export MACRO_HOLD_ROUNDS := 6
+export MACRO_HOLD_FAST_RATIO := 2.2
 
 # clock tree
 export CTS_ROOT_BUFFER := sg13g2_buf_16

@@ -1,5 +1,7 @@
 source flow/common.tcl
 source flow/timing_report.tcl
+source flow/macro_hold.tcl
+source flow/antennas.tcl
 
 set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
@@ -104,6 +106,9 @@ repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) \
 # buffers. In r20's first round a delay cell on the branch from rast_ready
 # to a bank's B_REN, estimated to leave +0.003 ns of setup, read -0.409 ns
 # once routed and extracted, and the round was not kept
+# the SRAM inputs first, with delay cells beside each pin
+# (flow/macro_hold.tcl), so that no hold delay drives a wire round a macro
+repair_macro_hold $::env(HOLD_MARGIN) $::env(REPAIR_HOLD_SETUP_MARGIN) {}
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -143,22 +148,7 @@ set violations [route_violations $messages]
 write_db $::env(BUILD)/${to}_routed.odb
 
 # antennas left by the final wires
-for {set round 1} {$round <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
-  if {[check_antennas -report_file $::env(BUILD)/reports/${to}_antenna_$round.rpt] == 0} {
-    break
-  }
-  remove_fillers
-  # the incremental global route of the changed nets may end congested,
-  # which detailed routing resolves; without -allow_congestion the guides
-  # that repair_antennas saves are marked congested and the router refuses
-  # them (DRT-0352, r16's first trial)
-  repair_antennas $::env(ANTENNA_CELL) -allow_congestion
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  tee -variable messages [list detailed_route {*}$route_options]
-  set violations [route_violations $messages]
-}
+set violations [repair_routed_antennas $to $route_options $violations]
 set antennas [check_antennas -report_file $::env(BUILD)/reports/${to}_antenna.rpt]
 set_thread_count $::env(THREADS)
 global_connect
