@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing_report.tcl
+source flow/macro_hold.tcl
 
 set round $::env(ECO_ROUND)
 set eco $::env(ECO_BUILD)
@@ -121,6 +122,9 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_timing_summary $summary "eco $round sized $::env(PERIOD) ns"
+# hold at the SRAM inputs first, with delay cells beside each pin
+# (flow/macro_hold.tcl), so that no hold delay drives a wire round a macro
+repair_macro_hold $::env(ECO_HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # only new and resized cells are legalized; the rest keep their places

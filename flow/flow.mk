@@ -125,6 +125,9 @@ export ANTENNA_ROUTE_ROUNDS := 3
 export REPAIR_SLEW_MARGIN := 20
 export REPAIR_CAP_MARGIN := 20
 export REPAIR_SETUP_MARGIN := 0.1
+# buffers that the routed rounds' slew and capacitance repair may not use,
+# since it sizes its repeaters by straight-line estimates
+export REPAIR_DESIGN_DONT_USE := sg13g2_buf_1 sg13g2_buf_2
 # routed hold repair: setup slack that it leaves, and the delay cells that
 # it may not use
 export REPAIR_HOLD_SETUP_MARGIN := 0.2

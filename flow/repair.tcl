@@ -97,11 +97,20 @@ puts "repair: [llength $left_nets] nets of the last route's violations routed ag
 # wire-load estimates until they are routed (EST-0027; in run r16 the
 # first round's repeaters took the slow corner from -1.437 to -3.857 ns).
 # Slew and capacitance misses may still get buffers
+# Their repeaters are placed and sized by straight-line estimates of the
+# nets that they make, so the weakest buffers are kept out of this step
+# (REPAIR_DESIGN_DONT_USE): in r20's rounds an sg13g2_buf_1 (wire32608)
+# drove 520 um of routed wire, 1.59 ns and 0.34 pF once extracted, and
+# setup fell from +0.091 to -0.277 ns; others drove the stack's inputs
+# round u_stack.u_lo (up to 1.25 ns of slew)
 global_route -start_incremental -allow_congestion
+set_dont_use [get_lib_cells $::env(REPAIR_DESIGN_DONT_USE)]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) \
   -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_use [get_lib_cells $::env(REPAIR_DESIGN_DONT_USE)]
+set_dont_use $::env(DONT_USE)
 # hold repair keeps REPAIR_HOLD_SETUP_MARGIN of setup slack and uses plain
 # buffers. In r20's first round a delay cell on the branch from rast_ready
 # to a bank's B_REN, estimated to leave +0.003 ns of setup, read -0.409 ns
