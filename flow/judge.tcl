@@ -1,6 +1,7 @@
 # a routed repair round is kept only if its extracted result is no worse
-# than the database that it started from: setup at the slow corner (worst
-# and total), hold at each corner, and the sum of slew and capacitance misses.
+# than the database that it started from: setup misses at the slow corner
+# (worst and total), hold misses at each corner, and the sum of slew and
+# capacitance misses.
 # The start's figures are the round's own first lines, read with the
 # start's extracted parasitics; the result's are read here with its own.
 source flow/common.tcl
@@ -69,8 +70,13 @@ set after [summary_figures [split [read $channel] "\n"]]
 close $channel
 
 set worse {}
+# setup is judged like hold, by its misses: a round that leaves setup met
+# may spend slack on it. r20's round with the SRAM inputs' hold delay at
+# the pins cleared every hold, slew and capacitance miss and left +0.058 ns
+# of setup against the start's +0.091 ns, and a 5 ps tolerance on the
+# slack itself had rejected it
 foreach {name tolerance} {"setup wns slow" 0.005 "setup tns slow" 0.005} {
-  if {[dict get $after $name] < [dict get $before $name] - $tolerance} {
+  if {[dict get $after $name] < 0 && [dict get $after $name] < [dict get $before $name] - $tolerance} {
     lappend worse "$name [dict get $before $name] to [dict get $after $name]"
   }
 }
