@@ -125,7 +125,12 @@ report_timing_summary $summary "eco $round sized $::env(PERIOD) ns"
 # hold at the SRAM inputs first, with delay cells beside each pin
 # (flow/macro_hold.tcl), so that no hold delay drives a wire round a macro
 repair_macro_hold $::env(ECO_HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# the rest with plain buffers that keep REPAIR_HOLD_SETUP_MARGIN of setup,
+# as in the routed rounds
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set_dont_use $::env(DONT_USE)
 
 # only new and resized cells are legalized; the rest keep their places
 set locked {}
@@ -166,11 +171,19 @@ check_placement -verbose
 global_connect
 set route_options [list -output_drc $eco/reports/eco_${round}_drc.rpt -verbose 1 \
   -droute_end_iter $::env(REPAIR_ROUTE_END_ITERATION)]
-tee -variable messages [list detailed_route {*}$route_options]
-set violations [route_violations $messages]
+# a round that changed no net routes nothing: its database is its start's
+# with the fillers put back
+set violations 0
+set passes $::env(ANTENNA_ROUTE_ROUNDS)
+if {$rerouted > 0} {
+  tee -variable messages [list detailed_route {*}$route_options]
+  set violations [route_violations $messages]
+} else {
+  set passes 0
+}
 
 # antennas left by the new wires
-for {set pass 1} {$pass <= $::env(ANTENNA_ROUTE_ROUNDS)} {incr pass} {
+for {set pass 1} {$pass <= $passes} {incr pass} {
   if {[check_antennas -report_file $eco/reports/eco_${round}_antenna_$pass.rpt] == 0} {
     break
   }
