@@ -58,19 +58,19 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,3_1_global_place)
 
 $(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,flow/place.tcl flow/scan.tcl flow/branches.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/place.tcl flow/scan.tcl flow/branches.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,3_place)
 
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/cts.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(BUILD)/5_1_grt.hash: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/macro_hold.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/grt.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,5_1_grt)

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/macro_hold.tcl
 source flow/timing_report.tcl
 
 read_db $::env(BUILD)/3_place.odb
@@ -94,9 +93,6 @@ repair_design
 estimate_parasitics -placement
 # buffer removal is left out, so that the branch buffers at the SRAM pins stay
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-# the SRAM inputs' hold delay beside each pin first (flow/macro_hold.tcl)
-repair_macro_hold $::env(HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {estimate_parasitics -placement}
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

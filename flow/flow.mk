@@ -90,9 +90,11 @@ export SETUP_MARGIN := 0.3
 # upsize cells on short paths (about two cell steps at the fast corner)
 # without a hold miss; r16's 0.03 ns left +0.016 ns at sign-off
 export HOLD_MARGIN := 0.1
-# hold delay at the SRAM inputs (flow/macro_hold.tcl): the setup slack that
-# it leaves at the pin, its rounds, and the slow corner's delay over the
-# fast corner's for the kit's delay cells (Liberty, about 2.2)
+# hold delay at the SRAM inputs in the routed and ECO rounds
+# (flow/macro_hold.tcl): the setup slack that it leaves at the pin in the
+# ECO (the routed rounds keep REPAIR_HOLD_SETUP_MARGIN), its rounds, and the
+# slow corner's delay over the fast corner's for the kit's delay cells
+# (Liberty, about 2.2)
 export MACRO_HOLD_SETUP_MARGIN := 0.2
 export MACRO_HOLD_ROUNDS := 6
 export MACRO_HOLD_FAST_RATIO := 2.2

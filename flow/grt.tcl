@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/timing_report.tcl
-source flow/macro_hold.tcl
 
 read_db $::env(BUILD)/4_cts.odb
 load_liberty
@@ -53,19 +52,6 @@ estimate_parasitics -global_routing
 # buffer removal is left out, so that the branch buffers at the SRAM pins stay
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_buffer_removal
 global_route -start_incremental -allow_congestion
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-# the SRAM inputs' hold delay first, beside each pin (flow/macro_hold.tcl);
-# its new nets are routed incrementally after each round of insertions
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_macro_hold $::env(HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental -allow_congestion
-}
 detailed_placement
 global_route -end_incremental -allow_congestion
 

@@ -9,6 +9,12 @@
 # the driver upstream (the branch buffer of flow/branches.tcl on shared
 # nets) keeps the long wire with one small load at its end.
 #
+# It runs in the routed rounds and the ECO rounds only, where few pins need
+# it (78 in r20's first round). Run r21 used it from placement on: 2,354
+# delay cells stood at the macros' pin edges, global routing overflowed in
+# 691 gcells (r20: 117) and read -2.184 ns of setup, so placement, the tree
+# and global routing keep hold repair's own placement of the bulk delay.
+#
 # A round measures hold at each corner and setup at the pin, picks one
 # delay cell for each pin by the delay that it still needs at the slow
 # corner (the fast corner's need counted at MACRO_HOLD_FAST_RATIO, the ratio

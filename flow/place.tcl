@@ -5,7 +5,6 @@ load_liberty
 load_timing
 source flow/scan.tcl
 source flow/branches.tcl
-source flow/macro_hold.tcl
 
 # the flow times scan_en free, so that repair buffers its net and, once the
 # chains are stitched, repairs hold on the shift paths; sign-off holds it
@@ -51,11 +50,6 @@ if {[llength $chained]} {
 }
 
 insert_branch_buffers
-estimate_parasitics -placement
-# the SRAM inputs' hold delay beside each pin, after its branch buffer
-# (flow/macro_hold.tcl); on r20 412 of 535 SRAM inputs had hold delay
-# ahead of their branch buffer after this stage
-repair_macro_hold $::env(HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {estimate_parasitics -placement}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
