@@ -21,7 +21,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-repair: $(BUILD)/5_3_repair.odb
+repair: $(BUILD)/5_2_repair.odb
 
 # a stage reruns when the hash of its inputs changes; the stamp keeps its
 # date while the hash stays the same, so touching a file reruns nothing. The
@@ -76,16 +76,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,5_1_grt)
 
 $(BUILD)/5_route.hash: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/antennas.tcl flow/common.tcl $<,"$$(openroad -version)")
+	$(call stamp,flow/route.tcl flow/common.tcl $<,"$$(openroad -version)")
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(call run_stage,$(OPENROAD) flow/route.tcl,5_route)
 
 # slew, setup and hold repaired with the routed parasitics, and the changed
-# nets routed again, in two rounds: a round estimates the nets that it
-# changes until they are routed, so the second one sees their real wires.
-# Each round writes a candidate, which is extracted and kept only if it is
-# no worse than the round's start (flow/judge.tcl). Extraction runs in
+# nets routed again, in one round: it writes a candidate, which is
+# extracted and kept only if it has no more misses than the round's start
+# (flow/judge.tcl). The macro generates further rounds, each from the last;
+# r20b's round left no setup, hold, slew, capacitance or antenna miss, so
+# the flow runs one. Extraction runs in
 # sessions of its own, because it leaves wires that the router can no
 # longer read. $(1) is the stage read, $(2) the stage written
 .PRECIOUS: $(BUILD)/5_route_extract_%.hash
@@ -119,7 +120,6 @@ $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef &: $(BUILD)/$(
 endef
 
 $(eval $(call repair_round,5_route,5_2_repair))
-$(eval $(call repair_round,5_2_repair,5_3_repair))
 
 # pictures of the global route, drawn without a display
 images: $(BUILD)/5_1_grt.odb

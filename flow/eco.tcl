@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing_report.tcl
 source flow/macro_hold.tcl
+source flow/capture_flops.tcl
 
 set round $::env(ECO_ROUND)
 set eco $::env(ECO_BUILD)
@@ -122,6 +123,10 @@ global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_timing_summary $summary "eco $round sized $::env(PERIOD) ns"
+# registers that capture a macro output straight and still miss get the
+# kit's scan flop with the shortest setup time (flow/capture_flops.tcl)
+swap_capture_flops $::env(ECO_SETUP_MARGIN)
+report_timing_summary $summary "eco $round capture flops $::env(PERIOD) ns"
 # hold at the SRAM inputs first, with delay cells beside each pin
 # (flow/macro_hold.tcl), so that no hold delay drives a wire round a macro
 repair_macro_hold $::env(ECO_HOLD_MARGIN) $::env(MACRO_HOLD_SETUP_MARGIN) {}

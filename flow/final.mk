@@ -13,7 +13,7 @@ SIGNAL_VIA_CHECK ?= on
 
 # the database that the final stage reads: the last repair round, or for
 # the ECO revision its last round
-export FINAL_FROM ?= $(BUILD)/5_3_repair.odb
+export FINAL_FROM ?= $(BUILD)/5_2_repair.odb
 
 $(BUILD)/6_final.hash: $(FINAL_FROM) FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $<,"$$(openroad -version)")

@@ -118,6 +118,8 @@ export ANTENNA_ITERATIONS := 0
 # detailed route
 # the router alone scales past the thread count of the other stages
 export ROUTE_THREADS := 12
+# the routed repair and ECO rounds' router, pinned as r20b ran them
+export REPAIR_ROUTE_THREADS := 8
 export DETAIL_ROUTE_END_ITERATION :=
 export ANTENNA_ROUTE_ROUNDS := 3
 
@@ -160,3 +162,7 @@ export ECO_ROUNDS := 3
 export ECO_CHANGE_PERCENT := 2
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.0
+# registers that capture a macro output straight and miss setup become the
+# scan flop with the shortest setup time (flow/capture_flops.tcl)
+export ECO_CAPTURE_FLOP := sg13g2_sdfbbp_1
+export ECO_CAPTURE_FLOP_FROM := sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2

@@ -143,7 +143,7 @@ puts $summary "nets routed again $rerouted"
 puts "repair: $rerouted nets routed again"
 
 # the changed nets routed again among the fillers
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(REPAIR_ROUTE_THREADS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/antennas.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(BUILD)/5_1_grt.odb
@@ -20,15 +19,9 @@ if {$::env(DETAIL_ROUTE_END_ITERATION) ne ""} {
 tee -variable messages [list detailed_route {*}$route_options]
 set violations [route_violations $messages]
 
-# antennas are repaired here on the routed wires, so that the routed
-# database is clean whether or not a later repair round is kept (r20's
-# final database, from a rejected round's start, broke the rule on 131 nets)
-set violations [repair_routed_antennas 5_route $route_options $violations]
-set antennas [check_antennas -report_file $::env(BUILD)/reports/5_route_antenna.rpt]
-
 # violations left by the router are reported, not fatal, so that the
 # database goes on to sign-off and the checks there count them
 write_stage 5_route
 set summary [open $::env(BUILD)/reports/5_route.rpt w]
-puts $summary "detailed route violations $violations, antenna violations $antennas"
+puts $summary "detailed route violations $violations"
 close $summary

@@ -225,6 +225,24 @@ excluded.
      - 117 (0 router violations after detailed routing)
      - 0 router violations
      - 1,079,983 um2 routed
+   * - r21
+     - global route, stopped (SRAM-input hold delay at the pins from
+       placement on; ``r21_placement.rst``)
+     - placed +0.273 ns, after the tree +0.141 ns, global route -2.184 ns
+     - global route -106.88 ns, 178 endpoints
+     - global route -0.407 ns (slow), -0.410 ns (fast)
+     - 691
+     -
+     -
+   * - r20b
+     - r20's routed database with one routed round of commit ``f0c5b32``,
+       GDS, whole sign-off: SIGNOFF PASS (``r20b_closure.rst``)
+     - routed +0.058 ns (7.2 ns: -0.058); sign-off +0.042 ns
+     - routed 0
+     - routed +0.172 ns (slow), +0.086 ns (fast); sign-off +0.051 ns (fast)
+     - r20's (117)
+     - 0 router violations, 0 antenna, 0 DRC
+     - 1,083,843 um2 routed
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -248,12 +266,15 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 ``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst``,
 ``r17_correlation.rst``, ``r19_placement.rst`` (r19 and r19b to global
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
-``r20_closure.rst``. r18 has no record: its database was not
+``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst`` and
+``eco_r20b.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
 ``r07_congestion.png`` of r07, and ``r14_layout.png``, ``r15_layout.png`` and
 ``r16_layout.png`` are the routed layouts of r14, r15 and r16.
 ``r19_placement.png`` and ``r19_congestion.png`` are of r19 after global
-routing, and ``r19_layout.png`` is its routed layout; the same for r20. ``signoff.csv`` holds the figures of
+routing, and ``r19_layout.png`` is its routed layout; the same for r20.
+``r21_congestion.png`` is r21's congestion after global routing, and
+``r20b_layout.png`` the routed layout of r20b's final database. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.

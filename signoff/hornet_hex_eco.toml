@@ -31,11 +31,11 @@ start = "$base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a timing ECO on the routed base revision: macros, pins, power grid and clock tree are frozen, and no flop is added or removed"
 
-# the ECO may add or move at most 2% of the base revision's 65,135 instances
-# (run r19: 65,125 standard cells without fillers and 10 macros)
+# the ECO may add or move at most 2% of the base revision's 66,074 instances
+# (run r20b: 66,064 standard cells without fillers and 10 macros)
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_moved) / 65135"
+value = "100.0 * (cells_added + cells_moved) / 66074"
 max = 2
 
 # the power workload runs at the ECO period, as the functional mode signs
