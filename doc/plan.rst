@@ -940,10 +940,13 @@ rows before detailed routing. Antennas are not repaired at global route,
 because an antenna round there spent over 25 minutes in its incremental
 route and then stopped on congestion (r14).
 
-The routed database is then repaired with its own parasitics, in two
-rounds, because a round can only estimate the nets that it changes until
-they are routed again (r15: after one round 314 slow-corner slew violations
-were left of 1,913). Each corner is extracted in a session of its own, because OpenRCX leaves
+The routed database is then repaired with its own parasitics in one round
+(``make repair``). The Makefile's round macro can chain more rounds, each
+from the last, because a round can only estimate the nets that it changes
+until they are routed again (r15: after one round 314 slow-corner slew
+violations were left of 1,913); r20b's single round left no setup, hold,
+slew, capacitance or antenna miss, so the flow runs one. Its router runs on
+8 threads (``REPAIR_ROUTE_THREADS``), the detailed-route stage's on 12. Each corner is extracted in a session of its own, because OpenRCX leaves
 wires behind that the detailed router rejects (DRT-1010, non-orthogonal
 wire). The repair stage reads both files, removes the fillers, repairs slew
 and capacitance, setup and hold, and legalizes the new and resized cells.
@@ -968,16 +971,36 @@ estimates that match the wires before routing.
 A routed round therefore sizes first. It adds no repeaters for wire
 length, and its setup repair only resizes cells, while slew and capacitance
 misses may still get buffers. Each round writes a candidate database, which
-is extracted at both corners and kept only if it is no worse than the
-round's start in slow-corner setup (worst and total, within 5 ps), in hold
-at either corner, and in its slew and capacitance misses counted together
-(``flow/judge.tcl``). Otherwise the round's start goes on unchanged.
+is extracted at both corners and kept only if it has no more misses than
+the round's start: setup at the slow corner (worst and total, within 5 ps,
+counted only where they are negative), hold at either corner (likewise),
+and slew and capacitance misses counted together (``flow/judge.tcl``).
+Otherwise the round's start goes on unchanged. r20b's round, which cleared
+every hold, slew and capacitance miss and spent 33 ps of setup slack
+(+0.091 to +0.058 ns), was first rejected by a 5 ps tolerance on the setup
+slack itself; setup is now judged like hold.
 
-Hold repair in a routed round uses plain buffers, not delay cells, and
-leaves 0.2 ns of setup slack on the paths that it delays. ``rast_ready``
-reaches the banks' ``B_REN`` with a window of about 0.4 ns between its
-setup and hold checks, and in r20's first round a delay cell on that branch,
-estimated to leave +0.003 ns of setup, read -0.409 ns once routed.
+The round's slew and capacitance repair may not use ``sg13g2_buf_1`` or
+``sg13g2_buf_2`` (``REPAIR_DESIGN_DONT_USE``), because it places and sizes
+its repeaters by straight-line estimates of the nets that it makes: in
+r20b's first attempt an ``sg13g2_buf_1`` drove 520 um of routed wire
+(1.59 ns, 0.34 pF) and setup fell to -0.277 ns, and three more drove the
+stack's inputs round ``u_stack.u_lo`` (``runs/r20b_closure.rst``).
+
+Hold in a routed round starts at the SRAM inputs: each input that misses
+hold by more than 0.1 ns gets delay cells on the pin alone, beside it
+(``flow/macro_hold.tcl``), so that the cell drives only the short wire to
+the pin and the driver upstream keeps the long wire with one small load. In
+r20's rounds hold repair had put its delay at the driver's end of the
+``B_REN`` branches in the centre channel, and the weak cell there drove the
+wire round the bank macro (setup -0.409 ns with delay cells, -1.406 ns with
+plain buffers once routed). r20b's round put 78 delay cells at 78 pins.
+The rest of hold repair uses plain buffers, not delay cells, and leaves
+0.2 ns of setup slack on the paths that it delays. Placement, the tree and
+global routing keep hold repair's own placement of the bulk delay: with
+pin-side delay from placement on (r21), 2,354 delay cells stood at the
+macros' pin edges and global routing overflowed in 691 gcells
+(``runs/r21_placement.rst``).
 
 Wire estimates
 --------------
@@ -1001,7 +1024,13 @@ endpoints, and 20 slow-corner slew misses in both. Setup from the flow is
 therefore about 15 ps pessimistic at this size. Along the flow, r19 read
 +0.263 ns after the tree, -0.454 ns at global route and -0.291 ns once
 routed and extracted, so the global-route estimate is about 0.16 ns
-pessimistic and the tree's about 0.55 ns optimistic.
+pessimistic and the tree's about 0.55 ns optimistic. On r20b's final
+database the flow reads +0.058 ns of setup and +0.086 ns of hold at the
+fast corner, against the sign-off's +0.042 and +0.051 ns (the sign-off's
+worst hold is at ``u_bank1.u_hi/A_ADDR[5]``; the flow's endpoint was not
+compared), so
+there the flow was 16 ps optimistic in setup and 35 ps in fast hold; its
+0.1 ns hold margin covers that.
 
 Timing budgets
 --------------
