@@ -206,7 +206,12 @@ final database (``build/r20b``: r20's flow of commit ``544b780`` to detailed
 routing and the routed round of ``f0c5b32``, ``runs/r20b_closure.rst``),
 which is signed off (SIGNOFF PASS). The ECO revision's are written by
 ``make eco-final`` from the last ECO round on it (``build/r20b/eco``,
-``runs/eco_r20b.rst``), at 7.2 ns.
+``runs/eco_r20b.rst``), at 7.2 ns, also signed off (SIGNOFF PASS). The ECO
+revision's outline, pins, pin order, supply grid, clock tree and port
+budgets are the base's; its clock arrivals differ from the table below by
+at most 1 ps. Five of its registers (``u_merge.capture_data[96]`` to
+``[100]``) are ``sg13g2_sdfbbp_1`` cells with their set held inactive,
+where the base has ``sg13g2_sdfrbpq_1``.
 
 .. list-table:: Clock arrival, mean over the port registers, r20b
    :header-rows: 1

@@ -169,7 +169,7 @@ dict for {name pins} $after {
 global_route -end_incremental -allow_congestion
 puts $summary "eco $round: $rerouted nets routed again"
 
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(REPAIR_ROUTE_THREADS)
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 filler_placement -prefix $filler_prefix $::env(FILL_CELLS)
 check_placement -verbose

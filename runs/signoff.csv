@@ -23,17 +23,18 @@ hornet_hex_eco,bench_bucket_rate_pct,100
 hornet_hex_eco,bench_cull_rate_pct,99
 hornet_hex_eco,bench_descent_rate_pct,100
 hornet_hex_eco,bench_out_rate_pct,100
-hornet_hex_eco,cell_area_um2,1.06911e+06
+hornet_hex_eco,cell_area_um2,1.08383e+06
 hornet_hex_eco,core_area_um2,3.69259e+06
 hornet_hex_eco,die_area_um2,3.76316e+06
 hornet_hex_eco,die_aspect,1.50017
-hornet_hex_eco,eco_changed_pct,0.00307055
+hornet_hex_eco,eco_changed_pct,0.00151345
 hornet_hex_eco,excepted_endpoints,232
 hornet_hex_eco,exceptions,18
-hornet_hex_eco,hold_slack_ns,0.034353
+hornet_hex_eco,hold_slack_ns,0.050492
 hornet_hex_eco,max_delays_ns,57.2
 hornet_hex_eco,period_ns,7.2
-hornet_hex_eco,setup_slack_ns,-0.430304
+hornet_hex_eco,power_mw,72.97
+hornet_hex_eco,setup_slack_ns,0.041065
 hornet_hex_eco,synth_cells,52070
 hornet_hex_eco,timed_endpoints,33555
-hornet_hex_eco,wire_length_um,4.0252e+06
+hornet_hex_eco,wire_length_um,4.09984e+06

@@ -10,37 +10,37 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports, records, wal
 
 The RTL is frozen at commit `4dba3d4`. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in `runs/`. The outline is frozen with it: core 2353.92 x 1568.70 um from 52% utilization and a 3:2 aspect, and a die of 2376.00 x 1583.82 um (3,763,156 um2, aspect 1.5002) with margins of whole sites and rows (`doc/plan.rst`, Floorplan).
 
-There are two revisions from the same RTL. The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
+There are two revisions from the same RTL, and both are signed off. The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
 
 ## Targets and results
 
-Figures of the base revision come from run r20b (`runs/r20b_closure.rst`): r20's database to detailed routing (the frozen RTL with the flow of commit `544b780`; `runs/r20_placement.rst`, `runs/r20_closure.rst`) and one routed repair round of commit `f0c5b32`, judged by the rule of `be7ef8c`, built in `build/r20b` on 6 threads (detailed routing 12, the routed round's router 8). Its whole sign-off run is `signoff run signoff/hornet_hex.toml -D build=build/r20b -j 7 --record`, which gave **SIGNOFF PASS** (30 checks passed, 4 not applicable). Flow figures are OpenSTA's with OpenRCX parasitics of each corner, from `make routed-timing` on the final database. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.225 ns setup uncertainty; hold is also checked at the fast corner (1.32 V, -40 C). The ECO revision's figures come from the ECO rounds on r20b's final database (`runs/eco_r20b.rst`).
+Figures of the base revision come from run r20b (`runs/r20b_closure.rst`): r20's database to detailed routing (the frozen RTL with the flow of commit `544b780`; `runs/r20_placement.rst`, `runs/r20_closure.rst`) and one routed repair round of commit `f0c5b32`, judged by the rule of `be7ef8c`, built in `build/r20b` on 6 threads (detailed routing 12, the routed round's router 8). Its whole sign-off run is `signoff run signoff/hornet_hex.toml -D build=build/r20b -j 7 --record`, which gave **SIGNOFF PASS** (30 checks passed, 4 not applicable). Flow figures are OpenSTA's with OpenRCX parasitics of each corner, from `make routed-timing` on the final database. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.225 ns setup uncertainty; hold is also checked at the fast corner (1.32 V, -40 C). The ECO revision's figures come from three ECO rounds on r20b's final database with the flow of this commit (`runs/eco_r20b.rst`, `build/r20b/eco`) and its whole sign-off run `signoff run signoff/hornet_hex_eco.toml -D build=build/r20b/eco -D base=build/r20b -j 8 --record`, which gave **SIGNOFF PASS** (31 checks passed, 3 not applicable).
 
 | Target | Specification | Base revision, 7.5 ns (r20b) | ECO revision, 7.2 ns | Run and commit |
 | --- | --- | --- | --- | --- |
-| Core clock | 7.5 ns base, 7.2 ns ECO | sign-off setup passes at every corner in both modes, worst +0.042 ns (`rast_ready` to `u_merge.read_room[0]`); flow +0.058 ns | r20b's final database at 7.2 ns: -0.058 ns on 4 endpoints, -0.199 ns in all (flow); the ECO rounds on it are in `runs/eco_r20b.rst` | r20b, `f0c5b32`; ECO `eco_r20b.rst` |
-| Hold, slow and fast | 50 ps uncertainty | sign-off passes, worst +0.051 ns at the fast corner (`u_bank1.u_hi/A_ADDR[5]`), +0.180 ns at the slow; flow +0.086 / +0.172 ns |  | r20b |
+| Core clock | 7.5 ns base, 7.2 ns ECO | sign-off setup passes at every corner in both modes, worst +0.042 ns (`rast_ready` to `u_merge.read_room[0]`); flow +0.058 ns | sign-off setup passes at every corner in both modes, worst +0.041 ns; flow +0.049 ns (from -0.058 ns on 4 endpoints before the rounds) | r20b, `f0c5b32`; ECO `eco_r20b.rst`, this commit |
+| Hold, slow and fast | 50 ps uncertainty | sign-off passes, worst +0.051 ns at the fast corner (`u_bank1.u_hi/A_ADDR[5]`), +0.180 ns at the slow; flow +0.086 / +0.172 ns | sign-off passes, +0.050 ns fast, +0.177 ns slow | r20b |
 | `rast_ready` to bank `B_REN` | 65% input delay | +0.360 ns (flow); every `rast_ready` path +0.058 ns | | r20b |
-| Clock-pin slew | 150 ps at the typical corner | sign-off passes: 43.96 ps at typical; port skew 0.498 ns on `clk` at the slow corner (limit 0.5 ns) | the base's tree, frozen | r20b |
-| Slew and capacitance | Liberty and SDC limits | sign-off passes, 0 pins over at every corner (worst slew 0.998 ns against 1 ns); flow 0 |  | r20b |
+| Clock-pin slew | 150 ps at the typical corner | sign-off passes: 43.96 ps at typical; port skew 0.498 ns on `clk` at the slow corner (limit 0.5 ns) | the base's tree, frozen: 43.96 ps, port skew 0.497 ns | r20b |
+| Slew and capacitance | Liberty and SDC limits | sign-off passes, 0 pins over at every corner (worst slew 0.998 ns against 1 ns); flow 0 | sign-off passes, 0 pins over | r20b |
 | Cells | about 32,000 standard cells as placed | 66,064 placed cells on the final database (`make check-floorplan`); 52,070 at synthesis, within the sign-off's size check (`doc/plan.rst`, Size; r19's breakdown there) | the base count plus the ECO's changes | r20b |
 | Outline | die 3:2 (aspect 1.497 to 1.503, at most 3,778,100 um2), 52% utilization | die 2376.00 x 1583.82 um, aspect 1.5002, 3,763,156 um2; core 2353.92 x 1568.70 um; 52.94% on the final database | the same | r20b, `5fcadb7` |
 | Scan chains | at most 512 flops, one clock each | 16 of 475 or 476 (`clk`), one of 97 (`ring_clk`) | the same | r20b |
 | Global-route overflow | none before detailed routing | 117 gcells at the bank channels' ends (r20); detailed routing was started with them and ended clean (`runs/r20_placement.rst`) | | r20 |
-| Detailed route | no violation | 0 router violations; sign-off routing and antenna pass (0 nets) |  | r20b |
-| DRC, LVS | clean | sign-off passes both, 0 DRC violations (the kit's main decks, 590 rules; the extra decks and density are left out, see Status); LVS 530,768 instances, 66,734 nets |  | r20b |
-| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, VDD 0.572%, VSS 0.499% at 70.08 mW, with the feed points of `signoff/hornet_hex.power.toml` |  | r20b |
-| ECO changes | at most 2% of instances added or moved, no flop added or removed | | see `runs/eco_r20b.rst` | `eco_r20b.rst` |
+| Detailed route | no violation | 0 router violations; sign-off routing and antenna pass (0 nets) | the same; 37 nets routed again by the rounds | r20b |
+| DRC, LVS | clean | sign-off passes both, 0 DRC violations (the kit's main decks, 590 rules; the extra decks and density are left out, see Status); LVS 530,768 instances, 66,734 nets | sign-off passes both (LVS 530,769 instances, 66,739 nets) | r20b |
+| Static IR drop | 3% per rail, fed at the TopMetal2 crossings | sign-off passes, VDD 0.572%, VSS 0.499% at 70.08 mW, with the feed points of `signoff/hornet_hex.power.toml` | sign-off passes, VDD 0.596%, VSS 0.520% at 72.97 mW with the workload at 7.2 ns | r20b |
+| ECO changes | at most 2% of instances added or moved, no flop added or removed | | 0 added, 0 removed, 1 moved, 10 resized (5 capture registers given the kit's shorter-setup scan flop), 0.0015% against the 2% goal; frozen ports, logic, clock tree, pins and outline unchanged | `eco_r20b.rst` |
 | Cull, descent, bucket, out rate | at least 95% each | passes: 99%, 100%, 100%, 100% (bench in the sign-off run) | | r20b sign-off run |
 | Band latency | at most 6 cycles | passes: 4 cycles (bench in the sign-off run) | | r20b sign-off run |
 | Coverage | 90% of lines and branches | passes | | r20b sign-off run, and CI |
 | Mutants caught | 85% of 30, 70% of 20 in control | passes; no output of the three survivors differed from the unchanged RTL over 262 lockstep runs (`make survivors`; a comparison over those runs, not a proof) | | r20b sign-off run, and CI |
-| Liberty views | port timing of the views as the block's | slow view within 5 ps of the block on every port: 748 slacks of 404 signal ports, worst difference 0.0007 ns (`make views-check`) |  | r20b |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 passed; frozen, levels, faults and record not applicable) | not signed off on r20b yet | r20b |
+| Liberty views | port timing of the views as the block's | slow view within 5 ps of the block on every port: 748 slacks of 404 signal ports, worst difference 0.0007 ns (`make views-check`) | the same check on the ECO revision's slow view: 748 slacks within 0.0007 ns | r20b |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 passed; frozen, levels, faults and record not applicable) | **SIGNOFF PASS** (31 passed; levels, faults and record not applicable) | r20b |
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size (frozen at `4dba3d4`), the self-checking testbench (eleven runs, coverage and mutant bars met in CI, the surviving mutants compared in lockstep with `make survivors`), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement with the merger beside its port and every only load of a macro output at its pin, the clock tree with leaf buffers for the registers that it leaves on trunk nets, global and detailed routing and a judged repair round on the routed database (SRAM-input hold delay beside each pin, slew repair without the weakest buffers, antenna repair) to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. The base revision is signed off: r20b's whole sign-off run gave SIGNOFF PASS, and the project's own floorplan check, scan shift, four-state reset simulation and view check pass on its final database. Netlist freeze of the base revision is declared on r20b's final netlist (`build/r20b/6_final.v`: the frozen RTL `4dba3d4`, r20's flow of `544b780` to detailed routing and the routed round of `f0c5b32`), which the ECO revision starts from.
+Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size (frozen at `4dba3d4`), the self-checking testbench (eleven runs, coverage and mutant bars met in CI, the surviving mutants compared in lockstep with `make survivors`), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement with the merger beside its port and every only load of a macro output at its pin, the clock tree with leaf buffers for the registers that it leaves on trunk nets, global and detailed routing and a judged repair round on the routed database (SRAM-input hold delay beside each pin, slew repair without the weakest buffers, antenna repair) to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. The base revision is signed off: r20b's whole sign-off run gave SIGNOFF PASS, and the project's own floorplan check, scan shift, four-state reset simulation and view check pass on its final database. Netlist freeze of the base revision is declared on r20b's final netlist (`build/r20b/6_final.v`: the frozen RTL `4dba3d4`, r20's flow of `544b780` to detailed routing and the routed round of `f0c5b32`), which the ECO revision starts from. The ECO revision is signed off as well: three ECO rounds on r20b's final database gave SIGNOFF PASS at 7.2 ns with 0.0015% of instances moved.
 
 Open, the base revision:
 
@@ -52,9 +52,20 @@ Open, the base revision:
 - Hold delay beside each SRAM pin from placement on (r21) put 2,354 delay cells at the pin edges and overflowed global routing (691 gcells, -2.184 ns; `runs/r21_placement.rst`), so only the routed and ECO rounds use it.
 - The pins are placed by the flow in each run; `views/hornet_hex.pins` is r20's, which r20b keeps. Fixing the pins to the committed order is open.
 
-Open, the ECO revision:
+The ECO revision is signed off (SIGNOFF PASS at 7.2 ns, `runs/eco_r20b.rst`).
 
-- The ECO revision on r20b's database has no whole sign-off run yet; its only one was of ECO round 1 on r19's database (SIGNOFF FAIL). Release 1.0 is not marked.
+- The rounds as run: round 1 resized 5 cells for setup and gave the kit's `sg13g2_sdfbbp_1`, whose setup time is about 0.11 ns shorter, to the five merger registers that capture a bank's read data straight from the macro (`flow/capture_flops.tcl`); rounds 2 and 3 changed nothing. Sizing alone (attempt 1) had left -0.058 ns, because the worst paths hold no cell between the macro's output and the register, and the macro clock's 1.1 ns lateness (above) is frozen with the tree.
+- Open: like the base, the ECO revision has been built in pieces and not yet from a clean checkout.
+
+| ECO round | Base | Paths taken on | Resized | Added | Moved | Nets rerouted | Setup at 7.2 ns, slow (flow) | Hold slow / fast (flow) | Budget used |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 1 (`eco_r1.rst`) | r19 | the stack's read data across the die | 3 | 0 | 2 | | -0.445 ns before; -0.430 ns at sign-off after | +0.117 / +0.100 ns | 2 of 1,302 |
+| 1 (`eco_r20b.rst`) | r20b | the merger's capture registers of bank read data | 10 | 0 | 1 | 37 | -0.058 to +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
+| 2, 3 (`eco_r20b.rst`) | r20b | one endpoint inside the 0.05 ns margin; nothing changed | 0 | 0 | 0 | 0 | +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
+
+Release:
+
+- Release 1.0 is not marked. It needs one `make signoff` from a clean checkout of the commit, whose figures are then compared with this README; that run (about seven hours on this machine) has not been made.
 
 Open, both:
 
