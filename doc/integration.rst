@@ -12,7 +12,9 @@ Revisions and outline
 
 The block has two revisions from the same RTL. The base revision is closed
 at 7.5 ns. The ECO revision is the base revision's routed database taken to
-7.2 ns by timing ECO rounds that only resize cells (``make eco``), so its
+7.2 ns by timing ECO rounds that only change cells' sizes or kinds
+(``make eco``; five capture registers take the kit's scan flop with the
+shorter setup time), so its
 outline, pins, power grid, macros and clock tree are those of the base
 revision. Which run and commit each revision's views come from is given
 under Hand-off views.
