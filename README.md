@@ -51,6 +51,8 @@ Open, the base revision:
 - The routed database is repaired for antennas only in the routed round: a round that its judge rejects leaves the routed database's antennas (r20: 131 nets). An antenna repair in the detailed-route stage was written (`flow/antennas.tcl`) and taken out again so that the stage stays r20's.
 - Hold delay beside each SRAM pin from placement on (r21) put 2,354 delay cells at the pin edges and overflowed global routing (691 gcells, -2.184 ns; `runs/r21_placement.rst`), so only the routed and ECO rounds use it.
 - The pins are placed by the flow in each run; `views/hornet_hex.pins` is r20's, which r20b keeps. Fixing the pins to the committed order is open.
+- Thin margins in r20b's sign-off: port skew on `clk` is 0.498 ns at the slow corner against its 0.5 ns limit (the ECO revision 0.497 ns), setup +0.042 ns and fast-corner hold +0.051 ns. The flow read 16 ps more setup and 35 ps more fast hold than the sign-off on this database (`doc/plan.rst`, Wire estimates).
+- The judge of the routed round now keeps a round that spends setup slack while setup stays met (r20b's spent 33 ps at 7.5 ns); that slack is the ECO's starting point at 7.2 ns, and the judge does not weigh it.
 
 The ECO revision is signed off (SIGNOFF PASS at 7.2 ns, `runs/eco_r20b.rst`).
 
