@@ -168,19 +168,33 @@ feed-points: $(BUILD)/6_final.odb
 
 # both revisions to GDS, the project's own checks on their routed databases
 # and netlists, and the whole sign-off of each (SIGNOFF_ARGS, such as
-# -j 12 --record). The base revision's verdict does not stop the ECO
-# revision's run; the target fails if either run fails
-signoff: final views routed-timing eco-final
+# -j 7 --record). The two halves share only the base revision's final
+# database and views, so `make -j2 signoff` runs the base revision's checks
+# and sign-off beside the ECO rounds; every stage keeps its own thread count,
+# so the results are the same either way. A revision's verdict does not stop
+# the other's run; the target fails if either run fails
+.PHONY: signoff-base signoff-eco
+signoff: signoff-base signoff-eco
+	@status=0; for half in base eco; do \
+	  code=$$(cat $(BUILD)/signoff_$$half.status); echo "signoff $$half: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; done; exit $$status
+
+signoff-base: final views routed-timing
+	@rm -f $(BUILD)/signoff_base.status
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
 	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
-	$(MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/6_final.odb
-	$(MAKE) scan-shift xcheck SCAN_NETLIST=$(ECO_BUILD)/6_final.v XCHECK_NETLIST=$(ECO_BUILD)/6_final.v
 	$(MAKE) views-check views-check-selftest
+	code=0; signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || code=$$?; \
+	echo $$code > $(BUILD)/signoff_base.status
+
+signoff-eco: eco-final
+	@rm -f $(BUILD)/signoff_eco.status
+	$(MAKE) check-floorplan CHECK_DB=$(ECO_BUILD)/6_final.odb
+	$(MAKE) BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_LAST) PERIOD=$(ECO_PERIOD) scan-shift xcheck \
+	  SCAN_NETLIST=$(ECO_BUILD)/6_final.v XCHECK_NETLIST=$(ECO_BUILD)/6_final.v
 	$(MAKE) BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_LAST) PERIOD=$(ECO_PERIOD) views-check
-	status=0; \
-	signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/hornet_hex_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	code=0; signoff run signoff/hornet_hex_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) $(SIGNOFF_ARGS) || code=$$?; \
+	echo $$code > $(BUILD)/signoff_eco.status
 
 clean-flow:
 	rm -rf $(BUILD)

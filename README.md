@@ -97,6 +97,6 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 ## Building and tests
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with one judged routed round, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, `views-check`, and the self-tests on the base revision), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r20b used `-j 7 --record`). The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with one judged routed round, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, `views-check`, and the self-tests on the base revision), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r20b used `-j 7 --record`). With `make -j2 signoff` the base revision's checks and sign-off run beside the ECO rounds (`signoff-base`, `signoff-eco`); each stage keeps its pinned thread count, so the results do not depend on it. The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the committed cases are what the generator writes, runs `signoff run signoff/hornet_hex.toml --only lock,design,bench,coverage,mutants`, builds the flow through global placement, runs `signoff run --early` on that database, runs the floorplan check and its self-test, runs the scan shift and reset simulations' self-tests (the latter on the synthesized netlist), and runs the lockstep check of the surviving mutants and its self-test (`make survivors`, `make survivors-selftest`). It took 20 to 31 minutes in the last runs on a clean clone.
