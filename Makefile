@@ -88,7 +88,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 # r20b's round left no setup, hold, slew, capacitance or antenna miss, so
 # the flow runs one. Extraction runs in
 # sessions of its own, because it leaves wires that the router can no
-# longer read. $(1) is the stage read, $(2) the stage written
+# longer read. The judge copies files with their old dates, so its outputs
+# are touched after it, or every later make would run it again.
+# $(1) is the stage read, $(2) the stage written
 .PRECIOUS: $(BUILD)/5_route_extract_%.hash
 
 $(BUILD)/5_route_extract_%.hash: $(BUILD)/5_route.odb FORCE
@@ -117,6 +119,7 @@ $(BUILD)/$(2).hash: $(BUILD)/$(2)_candidate_slow.spef $(BUILD)/$(2)_candidate_fa
 
 $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef &: $(BUILD)/$(2).hash
 	$$(call run_stage,JUDGE_FROM=$(1) JUDGE_CANDIDATE=$(2)_candidate JUDGE_TO=$(2) $$(OPENROAD) flow/judge.tcl,$(2))
+	@touch $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef
 endef
 
 $(eval $(call repair_round,5_route,5_2_repair))
