@@ -194,6 +194,15 @@ in its ``views`` folder.
        fast (1.32 V, -40 C) corners. The SRAM macros' fast view is
        characterized at -55 C.
 
+The LEF abstract has no antenna values: it is written by OpenROAD's
+``write_abstract_lef``, which gives the pins no gate or diffusion area (none
+in r23's ``hornet_hex.lef``, read after that run). The chip's antenna check
+therefore does not see the gates behind the block's inputs or the drivers of
+its outputs. The chip should put an antenna diode (``sg13g2_antennanp``)
+beside each of the block's input pins and beside each of its own gates that a
+block output drives, before global routing. Inside the block, the router's
+antenna check and the sign-off's antenna check passed on r20b.
+
 In the SDC the port delays of each interface count from the clock pin of the
 register nearest the mean clock arrival, chosen at the slow corner. The shift
 mode is not written out, and its constraints are those of the committed SDC
@@ -210,8 +219,11 @@ which is signed off (SIGNOFF PASS). The ECO revision's are written by
 ``make eco-final`` from the last ECO round on it (``build/r20b/eco``,
 ``runs/eco_r20b.rst``), at 7.2 ns, also signed off (SIGNOFF PASS). The ECO
 revision's outline, pins, pin order, supply grid, clock tree and port
-budgets are the base's; its clock arrivals differ from the table below by
-at most 1 ps. Five of its registers (``u_merge.capture_data[96]`` to
+budgets are the base's. Run r23, a clean-checkout build of commit
+``0ea73e3`` on another machine, routed differently from r20 and failed the
+sign-off's slew check at seven pins (``runs/r23_release.rst``), so its
+views are not hand-off views. The ECO revision's clock arrivals differ
+from the table below by at most 1 ps. Five of its registers (``u_merge.capture_data[96]`` to
 ``[100]``) are ``sg13g2_sdfbbp_1`` cells with their set held inactive,
 where the base has ``sg13g2_sdfrbpq_1``.
 

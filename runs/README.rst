@@ -243,6 +243,34 @@ excluded.
      - r20's (117)
      - 0 router violations, 0 antenna, 0 DRC
      - 1,083,843 um2 routed
+   * - r22
+     - clean-checkout ``make signoff`` of ``7c0ee31``, both revisions to
+       GDS; base SIGNOFF PASS, ECO sign-off stopped with the machine
+       (``r22_release.rst``)
+     - as r20b (every stage output equal by SHA-256)
+     - as r20b
+     - as r20b
+     - as r20 (117)
+     - as r20b
+     - as r20b
+   * - r23
+     - clean-checkout ``make signoff`` of ``0ea73e3``, both revisions to
+       GDS, the release run (release 1.0 not marked): base SIGNOFF FAIL on ``electrical`` (7 slew pins, 1 capacitance pin), ECO SIGNOFF FAIL on ``electrical`` (setup +0.036 ns at 7.2 ns) (``r23_release.rst``)
+     - routed +0.085 ns before repair, +0.074 ns after (7.2 ns: -0.049); sign-off +0.050 ns
+     - routed 0
+     - routed +0.172 ns (slow), +0.082 ns (fast); sign-off +0.044 ns (fast)
+     - 117 (detailed routing departs from r20's in its first pass)
+     - 0 router violations, 0 antenna, 0 DRC
+     - 1,084,119 um2 routed
+   * - r23b
+     - a second routed round on a copy of r23's build, by hand (trial,
+       ``r23_release.rst``)
+     - routed +0.116 ns
+     - routed 0
+     - routed +0.161 ns (slow), +0.096 ns (fast)
+     - r23's
+     - 3 slew pins, 0 capacitance; 0 router violations, 0 antenna
+     -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -266,8 +294,8 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 ``r14_frozen.rst``, ``r15_routed.rst``, ``r16_routed.rst``,
 ``r17_correlation.rst``, ``r19_placement.rst`` (r19 and r19b to global
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
-``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst`` and
-``eco_r20b.rst``. r18 has no record: its database was not
+``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
+``eco_r20b.rst``, ``r22_release.rst`` and ``r23_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
@@ -276,5 +304,6 @@ r19. ``r10_placement.png`` and
 ``r19_placement.png`` and ``r19_congestion.png`` are of r19 after global
 routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
-``r20b_layout.png`` the routed layout of r20b's final database. ``signoff.csv`` holds the figures of
+``r20b_layout.png`` the routed layout of r20b's final database,
+``r23_layout.png`` that of r23's. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.

@@ -10,11 +10,18 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports, records, wal
 
 The RTL is frozen at commit `4dba3d4`. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in `runs/`. The outline is frozen with it: core 2353.92 x 1568.70 um from 52% utilization and a 3:2 aspect, and a die of 2376.00 x 1583.82 um (3,763,156 um2, aspect 1.5002) with margins of whole sites and rows (`doc/plan.rst`, Floorplan).
 
-There are two revisions from the same RTL, and both are signed off. The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
+There are two revisions from the same RTL. The databases of run r20b (the base revision) and of its ECO rounds are signed off (SIGNOFF PASS). The committed flow has not yet reproduced that result from a clean checkout on every machine: the release run r23 (`runs/r23_release.rst`) routed differently on this machine and failed sign-off on slew at seven pins, so release 1.0 is not marked (see Status). The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
 
 ## Targets and results
 
 Figures of the base revision come from run r20b (`runs/r20b_closure.rst`): r20's database to detailed routing (the frozen RTL with the flow of commit `544b780`; `runs/r20_placement.rst`, `runs/r20_closure.rst`) and one routed repair round of commit `f0c5b32`, judged by the rule of `be7ef8c`, built in `build/r20b` on 6 threads (detailed routing 12, the routed round's router 8). Its whole sign-off run is `signoff run signoff/hornet_hex.toml -D build=build/r20b -j 7 --record`, which gave **SIGNOFF PASS** (30 checks passed, 4 not applicable). Flow figures are OpenSTA's with OpenRCX parasitics of each corner, from `make routed-timing` on the final database. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.225 ns setup uncertainty; hold is also checked at the fast corner (1.32 V, -40 C). The ECO revision's figures come from three ECO rounds on r20b's final database with the flow of this commit (`runs/eco_r20b.rst`, `build/r20b/eco`) and its whole sign-off run `signoff run signoff/hornet_hex_eco.toml -D build=build/r20b/eco -D base=build/r20b -j 8 --record`, which gave **SIGNOFF PASS** (31 checks passed, 3 not applicable).
+
+Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` followed:
+
+- r22 (`runs/r22_release.rst`, commit `7c0ee31`, on an earlier machine) rebuilt r20b's and the ECO rounds' databases. Every stage output equalled the run that first made it, by SHA-256. Its base sign-off gave SIGNOFF PASS, with 99 of 100 report figures equal to r20b's. The machine was shut down during its ECO sign-off.
+- r23 (`runs/r23_release.rst`, commit `0ea73e3`, on this machine) matched r20's figures through global routing. Detailed routing departed from r20's in its first pass, and the routed round then left seven slew misses and one capacitance miss. These are single wires of about 280 um whose far-end slew is set by the wire, which the round's sizing cannot mend. Base revision: **SIGNOFF FAIL**, on `electrical` only. ECO revision: its three ECO rounds reached +0.054 ns at 7.2 ns (flow, extracted; 0 added, 2 moved, 9 resized against the base) and kept the base's slew and capacitance misses, which the rounds do not repair; its sign-off gave **SIGNOFF FAIL** on `electrical` only (setup +0.036 ns, hold +0.045 ns, 0.0030% of instances changed).
+
+The table gives r20b's figures. Where r23 differs, the Status section says so.
 
 | Target | Specification | Base revision, 7.5 ns (r20b) | ECO revision, 7.2 ns | Run and commit |
 | --- | --- | --- | --- | --- |
@@ -40,34 +47,41 @@ Figures of the base revision come from run r20b (`runs/r20b_closure.rst`): r20's
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size (frozen at `4dba3d4`), the self-checking testbench (eleven runs, coverage and mutant bars met in CI, the surviving mutants compared in lockstep with `make survivors`), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement with the merger beside its port and every only load of a macro output at its pin, the clock tree with leaf buffers for the registers that it leaves on trunk nets, global and detailed routing and a judged repair round on the routed database (SRAM-input hold delay beside each pin, slew repair without the weakest buffers, antenna repair) to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. The base revision is signed off: r20b's whole sign-off run gave SIGNOFF PASS, and the project's own floorplan check, scan shift, four-state reset simulation and view check pass on its final database. Netlist freeze of the base revision is declared on r20b's final netlist (`build/r20b/6_final.v`: the frozen RTL `4dba3d4`, r20's flow of `544b780` to detailed routing and the routed round of `f0c5b32`), which the ECO revision starts from. The ECO revision is signed off as well: three ECO rounds on r20b's final database gave SIGNOFF PASS at 7.2 ns with 0.0015% of instances moved.
+Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size (frozen at `4dba3d4`), the self-checking testbench (eleven runs, coverage and mutant bars met in CI, the surviving mutants compared in lockstep with `make survivors`), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement with the merger beside its port and every only load of a macro output at its pin, the clock tree with leaf buffers for the registers that it leaves on trunk nets, global and detailed routing and a judged repair round on the routed database (SRAM-input hold delay beside each pin, slew repair without the weakest buffers, antenna repair) to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. The base revision's database from r20b is signed off (the release run r23 did not reproduce it; see below): r20b's whole sign-off run gave SIGNOFF PASS, and the project's own floorplan check, scan shift, four-state reset simulation and view check pass on its final database. Netlist freeze of the base revision is declared on r20b's final netlist (`build/r20b/6_final.v`: the frozen RTL `4dba3d4`, r20's flow of `544b780` to detailed routing and the routed round of `f0c5b32`), which the ECO revision starts from. The ECO revision is signed off as well: three ECO rounds on r20b's final database gave SIGNOFF PASS at 7.2 ns with 0.0015% of instances moved.
 
 Open, the base revision:
 
-- r20b was built in pieces (r20's stages to detailed routing, then the routed round); the committed flow runs the same steps with the same thread counts, but no clean-checkout `make signoff` has rebuilt it from one commit yet (`runs/r20b_closure.rst`). That run, and the release that follows it, are open.
+- The committed flow does not reproduce r20b on every machine. The release run r23, from a clean checkout of `0ea73e3` on this machine, gave the same figures as r20 through global routing. Its detailed routing departed in its first pass (28,693 violations against 28,610, at 12 threads on both). Its routed round left 7 slew pins (up to 2.866 ns against 1 ns, slow corner) and one capacitance pin (0.44 pF against 0.30 pF), so sign-off's `electrical` check failed.
+  - The pins: `_70195_/A2`, `_70264_/A2` and `_70275_/A2` with their drivers `_70193_` and `place14770`, and `u_clip.window_top[10]` D. The first three are loads of single wires about 280 um long from the merger's region in the centre channel.
+  - Cause: the slew at the far end comes from the wire's resistance. The routed round only sizes cells, and placement's and global route's repairs judged these wires with the platform's resistance, which the wire estimates do not correlate with the extraction (`doc/plan.rst`, Wire estimates).
+  - r20b's round had cleared the same pins on r20's routing.
+  - A second routed round of the same kind, run by hand on a copy of r23's build (r23b), resized the drivers and left 3 slew pins, the far ends of the long wires (up to 1.53 ns).
+  - The fix, repeaters on long single wires before routing, is open.
+  - r23's setup (+0.074 ns flow), hold, clocks, DRC, LVS, IR drop and antenna checks passed.
 - The macros' clock arrives about 1.1 ns after the registers' at the slow corner (3.33 against 2.22 ns at `u_bank1.u_hi`), through seven `delaybuf_*_clk` buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs (with the macros' 0.98 ns hold time) and limits the SRAM read paths at 7.2 ns.
 - The clock tree clusters sinks on both sides of a macro; at global routing hold repair started from -0.758 ns on 993 endpoints in r20 (`runs/r20_placement.rst`).
 - Global routing of r20 ended with 117 overflowing gcells at the bank channels' ends (r19: 27); detailed routing resolved them in 8 rounds.
 - The routed database is repaired for antennas only in the routed round: a round that its judge rejects leaves the routed database's antennas (r20: 131 nets). An antenna repair in the detailed-route stage was written (`flow/antennas.tcl`) and taken out again so that the stage stays r20's.
 - Hold delay beside each SRAM pin from placement on (r21) put 2,354 delay cells at the pin edges and overflowed global routing (691 gcells, -2.184 ns; `runs/r21_placement.rst`), so only the routed and ECO rounds use it.
-- The pins are placed by the flow in each run; `views/hornet_hex.pins` is r20's, which r20b keeps. Fixing the pins to the committed order is open.
+- The pins are placed by the flow in each run; `views/hornet_hex.pins` is r20's, which r20b keeps and r23 rebuilt unchanged. Fixing the pins to the committed order is open.
 - Thin margins in r20b's sign-off: port skew on `clk` is 0.498 ns at the slow corner against its 0.5 ns limit (the ECO revision 0.497 ns), setup +0.042 ns and fast-corner hold +0.051 ns. The flow read 16 ps more setup and 35 ps more fast hold than the sign-off on this database (`doc/plan.rst`, Wire estimates).
 - The judge of the routed round now keeps a round that spends setup slack while setup stays met (r20b's spent 33 ps at 7.5 ns); that slack is the ECO's starting point at 7.2 ns, and the judge does not weigh it.
 
 The ECO revision is signed off (SIGNOFF PASS at 7.2 ns, `runs/eco_r20b.rst`).
 
 - The rounds as run: round 1 resized 5 cells for setup and gave the kit's `sg13g2_sdfbbp_1`, whose setup time is about 0.11 ns shorter, to the five merger registers that capture a bank's read data straight from the macro (`flow/capture_flops.tcl`); rounds 2 and 3 changed nothing. Sizing alone (attempt 1) had left -0.058 ns, because the worst paths hold no cell between the macro's output and the register, and the macro clock's 1.1 ns lateness (above) is frozen with the tree.
-- Open: like the base, the ECO revision has been built in pieces and not yet from a clean checkout.
+- Open: the release run r23 rebuilt the ECO rounds on its own base database (`runs/r23_release.rst`): its three ECO rounds reached +0.054 ns at 7.2 ns (flow, extracted; 0 added, 2 moved, 9 resized against the base) and kept the base's slew and capacitance misses, which the rounds do not repair; its sign-off gave **SIGNOFF FAIL** on `electrical` only (setup +0.036 ns, hold +0.045 ns, 0.0030% of instances changed). r22 rebuilt the ECO rounds byte for byte but has no ECO verdict.
 
 | ECO round | Base | Paths taken on | Resized | Added | Moved | Nets rerouted | Setup at 7.2 ns, slow (flow) | Hold slow / fast (flow) | Budget used |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1 (`eco_r1.rst`) | r19 | the stack's read data across the die | 3 | 0 | 2 | | -0.445 ns before; -0.430 ns at sign-off after | +0.117 / +0.100 ns | 2 of 1,302 |
 | 1 (`eco_r20b.rst`) | r20b | the merger's capture registers of bank read data | 10 | 0 | 1 | 37 | -0.058 to +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
 | 2, 3 (`eco_r20b.rst`) | r20b | one endpoint inside the 0.05 ns margin; nothing changed | 0 | 0 | 0 | 0 | +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
+| 1 to 3 (`r23_release.rst`) | r23 | the capture registers (round 1), then one endpoint inside the 0.05 ns margin in each of rounds 2 and 3 | 9 | 0 | 2 | 190 | -0.049 to +0.054 ns (sign-off +0.036 ns) | +0.171 / +0.082 ns | 2 moved, 0.0030% |
 
 Release:
 
-- Release 1.0 is not marked. It needs one `make signoff` from a clean checkout of the commit, whose figures are then compared with this README; that run (about seven hours on this machine) has not been made.
+- Release 1.0 is not marked. r22, a clean-checkout `make signoff` of `7c0ee31`, rebuilt r20b and its ECO rounds byte for byte and gave SIGNOFF PASS for the base revision. Its machine was shut down during the ECO sign-off, and its build was lost. r23, a clean-checkout run of `0ea73e3` on this machine, reached the end of its base sign-off in about 4 h 20 min and failed it on slew (above). A clean run of a commit with the slew fix, passing both sign-offs, is what release 1.0 needs.
 
 Open, both:
 
