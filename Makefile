@@ -8,6 +8,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_DB ?= $(BUILD)/3_place.odb
 
+.PHONY: clock-arrivals-selftest
 .PHONY: all synth floorplan global-place place cts grt route repair feed-points images layout-image \
   scan-shift scan-shift-selftest xcheck xcheck-selftest signoff ci-flow check-floorplan \
   check-floorplan-selftest clean-flow FORCE
@@ -158,6 +159,10 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-selftest:
 	SELFTEST_BUILD=$(BUILD)/scan_shift_selftest bash tests/cases/scan_shift/run.sh
 
+# the global-route stage's clock arrival check on arrivals of its own
+clock-arrivals-selftest:
+	SELFTEST_BUILD=$(BUILD)/clock_arrivals_selftest bash tests/cases/clock_arrivals/run.sh
+
 # four-state reset simulation of a netlist
 xcheck: $(XCHECK_NETLIST)
 	python3 scripts/xcheck/xcheck.py --netlist $(XCHECK_NETLIST) --work $(BUILD)/xcheck
@@ -185,7 +190,7 @@ signoff: signoff-base signoff-eco
 signoff-base: final views routed-timing
 	@rm -f $(BUILD)/signoff_base.status
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
-	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
+	$(MAKE) scan-shift scan-shift-selftest xcheck xcheck-selftest clock-arrivals-selftest SCAN_NETLIST=$(BUILD)/6_final.v XCHECK_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) views-check views-check-selftest
 	code=0; signoff run signoff/hornet_hex.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || code=$$?; \
 	echo $$code > $(BUILD)/signoff_base.status

@@ -19,6 +19,7 @@ ci-early: $(BUILD)/3_1_global_place.odb
 # the scan and reset simulations on their own cases and on the synthesized netlist
 ci-sim: $(BUILD)/1_synth.v
 	SELFTEST_BUILD=build/ci/scan_shift bash tests/cases/scan_shift/run.sh
+	SELFTEST_BUILD=build/ci/clock_arrivals bash tests/cases/clock_arrivals/run.sh
 	SELFTEST_BUILD=build/ci/xcheck bash tests/cases/xcheck/run.sh $(BUILD)/1_synth.v
 
 # the surviving mutants in lockstep with the unchanged RTL, and the self-test of that check

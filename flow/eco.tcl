@@ -177,7 +177,7 @@ puts $summary "eco $round: $rerouted nets routed again"
 puts $summary "eco $round: [llength $kept] nets kept on their last route"
 
 set_thread_count $::env(REPAIR_ROUTE_THREADS)
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 filler_placement -prefix $filler_prefix $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

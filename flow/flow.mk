@@ -113,6 +113,15 @@ export CTS_STRAY_BUFFER := sg13g2_buf_4
 
 # global route
 export ROUTE_LAYERS := Metal2-Metal5
+# clock nets on the two upper layers (the platform's Metal4 and Metal5 have
+# 0.63 and 0.68 ohm/um against Metal2's 2.5): in run r26 global routing took
+# one clock net round a bank macro partly on Metal2, and its estimate put
+# the registers of six leaf buffers 1.5 ns late (flow/timing_report.tcl,
+# check_clock_arrivals)
+export CLOCK_ROUTE_LAYERS := Metal4-Metal5
+# the largest rise of a clock pin's arrival from the tree stage's estimate to
+# global routing's that the stage accepts before its repairs
+export CLOCK_ARRIVAL_LIMIT := 0.5
 export ROUTE_ADJUSTMENT := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 0

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 load_constraints
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -27,6 +27,10 @@ proc route_overflow {messages} {
   }
   return $overflow
 }
+# the tree stage's clock arrivals, with the placement estimate
+estimate_parasitics -placement
+set tree_arrivals [clock_arrivals]
+
 tee -variable messages [list global_route -allow_congestion \
   -congestion_report_file $::env(BUILD)/reports/5_1_grt_congestion.rpt -verbose]
 set overflow [route_overflow $messages]
@@ -43,6 +47,7 @@ estimate_parasitics -global_routing
 load_constraints
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -global_routing
+check_clock_arrivals $tree_arrivals [clock_arrivals] $::env(BUILD)/reports/5_1_grt_clock.rpt
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental -allow_congestion
 detailed_placement

@@ -176,7 +176,7 @@ puts "repair: $rerouted nets routed again, [llength $kept] on their last route, 
 
 # the changed nets routed again among the fillers
 set_thread_count $::env(REPAIR_ROUTE_THREADS)
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

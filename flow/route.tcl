@@ -8,7 +8,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 set route_options [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 
 # a trial stops the router after a few rounds, to see every class of
