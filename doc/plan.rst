@@ -927,7 +927,18 @@ Routing
 -------
 
 Signals route on Metal2 to Metal5, and the detailed router reaches the cell
-pins on Metal1 through vias. The global router derates Metal2 and Metal3 by
+pins on Metal1 through vias. Clock nets route on Metal4 and Metal5
+(``CLOCK_ROUTE_LAYERS``) since commit ``20ebd1a``: in r26 global routing took
+``clknet_7_62_0_clk_regs``, whose driver stands below ``u_bank1.u_lo`` and
+whose six leaf buffers stand above it, round the macro partly on Metal2
+(2.5 ohm/um in the platform's values, against 0.63 on Metal4). Its estimate
+read 0.61 pF and put those registers 1.5 ns late, and hold repair at global
+routing then added about 1,300 delay cells that the extraction did not call
+for (``runs/r26_release.rst``). The global-route stage now compares every
+register and macro clock pin's arrival with the tree stage's placement
+estimate before it repairs anything, writes the 20 largest rises to
+``reports/5_1_grt_clock.rpt``, and stops when one rises by more than 0.5 ns
+(``CLOCK_ARRIVAL_LIMIT``). The global router derates Metal2 and Metal3 by
 30% and Metal4 and Metal5 by 10%. With Metal2 derated by 65%, as in r10 and
 r11, global routing overflowed by 5,656 and 1,325 gcells, nearly all on nets
 forced across the bank macros, which block Metal1 to Metal3 and most of
