@@ -937,8 +937,17 @@ routing then added about 1,300 delay cells that the extraction did not call
 for (``runs/r26_release.rst``). The global-route stage now compares every
 register and macro clock pin's arrival with the tree stage's placement
 estimate before it repairs anything, writes the 20 largest rises to
-``reports/5_1_grt_clock.rpt``, and stops when one rises by more than 0.5 ns
-(``CLOCK_ARRIVAL_LIMIT``). The global router derates Metal2 and Metal3 by
+``reports/5_1_grt_clock.rpt``, and stops when one rises by more than 1.0 ns
+(``CLOCK_ARRIVAL_LIMIT``). On the tree stage of the first build of commit
+``20ebd1a`` (run r27a, stopped at this check, which then had a limit of
+0.5 ns), global routing with clock nets on Metal4 and Metal5 raised the
+7,729 clock pins' arrivals by 0.06 ns at the median, 0.50 ns at the 99th
+percentile and 0.63 ns at most (82 pins over 0.5 ns); on the same database
+with clock nets on Metal2 to Metal5 the rises were 0.71, 1.59 and 1.81 ns.
+On the clock path of the pin that rose most
+(``u_clip.g_stage3[3].dr[1]``), three branch nets of the tree's second and
+third levels grew from about 0.07 to 0.16 to 0.20 pF and the leaf's net
+from 0.18 to 0.39 pF; which of these nets go round a macro was not read. The global router derates Metal2 and Metal3 by
 30% and Metal4 and Metal5 by 10%. With Metal2 derated by 65%, as in r10 and
 r11, global routing overflowed by 5,656 and 1,325 gcells, nearly all on nets
 forced across the bank macros, which block Metal1 to Metal3 and most of

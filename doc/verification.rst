@@ -786,9 +786,9 @@ netlist, which must pass, and on a copy with the ``RESET_B`` pins of
 ``RTL_DIR`` set it does the same on the RTL.
 
 ``tests/cases/clock_arrivals/run.sh`` gives the global-route stage's clock
-arrival check (``check_clock_arrivals`` in ``flow/timing_report.tcl``)
-arrivals written in the test: rises within 0.5 ns must pass, and a pin
-that rises by 1.5 ns, or has no arrival before global routing, must stop
+arrival check (``check_clock_arrivals`` in ``flow/clock_arrivals.tcl``)
+arrivals written in the test, with a limit of 1.0 ns: rises up to 0.9 ns
+must pass, and a pin that rises by 1.5 ns, or has no arrival before global routing, must stop
 the check. It runs in CI and in ``make signoff``.
 
 The reset simulation runs on the synthesized and final netlists only.

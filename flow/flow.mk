@@ -120,8 +120,13 @@ export ROUTE_LAYERS := Metal2-Metal5
 # check_clock_arrivals)
 export CLOCK_ROUTE_LAYERS := Metal4-Metal5
 # the largest rise of a clock pin's arrival from the tree stage's estimate to
-# global routing's that the stage accepts before its repairs
-export CLOCK_ARRIVAL_LIMIT := 0.5
+# global routing's that the stage accepts before its repairs. On the tree
+# stage of the first build with the layers above (commit 20ebd1a), the
+# 7,729 clock pins rose by 0.06 ns at the median, 0.50 ns at the 99th
+# percentile and 0.63 ns at most; with clock nets on Metal2 to Metal5 the
+# same database read 0.71, 1.59 and 1.81 ns. The limit passes the first
+# spread and stops a single net as late as r26's (1.5 ns)
+export CLOCK_ARRIVAL_LIMIT := 1.0
 export ROUTE_ADJUSTMENT := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 0

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing_report.tcl
+source flow/clock_arrivals.tcl
 
 read_db $::env(BUILD)/4_cts.odb
 load_liberty
