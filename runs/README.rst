@@ -316,6 +316,16 @@ excluded.
      - 105
      - 10 slew, 1 capacitance; 0 router violations, 0 DRC
      - 1,083,551 um2 routed
+   * - r27a
+     - clean-checkout ``make -j2 signoff`` of ``20ebd1a`` (clock nets on
+       Metal4 and Metal5), stopped at global routing by the clock arrival
+       check (``r27a_clock_layers.rst``)
+     - tree +0.141 ns
+     - 
+     - tree +0.091 ns (fast)
+     - 105
+     -
+     -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -341,7 +351,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst`` and ``r26_release.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst`` and ``r27a_clock_layers.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
