@@ -151,6 +151,12 @@ export REPAIR_DESIGN_DONT_USE := sg13g2_buf_1 sg13g2_buf_2
 # routed hold repair: setup slack that it leaves, and the delay cells that
 # it may not use
 export REPAIR_HOLD_SETUP_MARGIN := 0.2
+# the largest pin span (um, half perimeter) of a net that the routed round's
+# hold repair may buffer (flow/repair.tcl): in r27 an sg13g2_buf_1 judged
+# without its wire took 0.19 pF of a long net. 200 um of the platform's
+# wire is about 0.04 pF at the slow corner, which the weakest plain buffer
+# drives well inside the 1 ns slew limit
+export REPAIR_HOLD_MAX_SPAN := 200
 export HOLD_DELAY_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # no repeaters for wire length in the routed rounds
 export REPAIR_MAX_WIRE_LENGTH := 100000

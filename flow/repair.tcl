@@ -123,9 +123,47 @@ set_dont_use $::env(DONT_USE)
 # the SRAM inputs first, with delay cells beside each pin
 # (flow/macro_hold.tcl), so that no hold delay drives a wire round a macro
 repair_macro_hold $::env(HOLD_MARGIN) $::env(REPAIR_HOLD_SETUP_MARGIN) {}
+# nets whose pins span more than REPAIR_HOLD_MAX_SPAN are held (dont touch)
+# while hold is repaired, so that no hold buffer takes over the far part of
+# a long routed wire that it is judged without (EST-0027). In r27's round
+# hold repair put hold31737, an sg13g2_buf_1, on the 0.245 pF net of
+# place14561 on the way from rast_ready to u_bank2.u_hi/B_REN; routed and
+# extracted it drove 0.192 pF with 1.21 ns of slew, setup there fell from
+# +0.24 to -0.49 ns, and the round, which had cleared hold and 69 of 72
+# slew misses, was not kept
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > [dbu $::env(REPAIR_HOLD_MAX_SPAN)]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "hold repair: [llength $held_nets] nets spanning more than $::env(REPAIR_HOLD_MAX_SPAN) um held"
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(REPAIR_HOLD_SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 set_dont_use $::env(DONT_USE)
 # loads that still miss their slew limit at the far end of a long route
 # get a repeater at its middle (flow/routes.tcl)
