@@ -1039,7 +1039,13 @@ r20's rounds hold repair had put its delay at the driver's end of the
 wire round the bank macro (setup -0.409 ns with delay cells, -1.406 ns with
 plain buffers once routed). r20b's round put 78 delay cells at 78 pins.
 The rest of hold repair uses plain buffers, not delay cells, and leaves
-0.2 ns of setup slack on the paths that it delays. Placement, the tree and
+0.2 ns of setup slack on the paths that it delays. Since commit
+``45a9ea2`` it may not buffer a net whose pins span more than 200 um
+(``REPAIR_HOLD_MAX_SPAN``; such nets are held as dont touch while it runs):
+in r27's round it put an ``sg13g2_buf_1`` on a routed 0.245 pF net on the
+way from ``rast_ready`` to ``u_bank2.u_hi/B_REN``, judged without its wire,
+and once routed and extracted that buffer drove 0.19 pF with 1.21 ns of
+slew and the path read -0.49 ns (``runs/r27_release.rst``). Placement, the tree and
 global routing keep hold repair's own placement of the bulk delay: with
 pin-side delay from placement on (r21), 2,354 delay cells stood at the
 macros' pin edges and global routing overflowed in 691 gcells

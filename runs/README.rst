@@ -326,6 +326,26 @@ excluded.
      - 105
      -
      -
+   * - r27
+     - clean-checkout ``make -j2 signoff`` of ``77c3c9f``: routed round not
+       kept; base sign-off stopped after four failed checks (antenna,
+       slew, hold, port skew) (``r27_release.rst``)
+     - global route +0.118 ns; routed +0.095 ns; round -0.489 ns (not kept)
+     - 0.000
+     - global route -0.141 ns before repair (231 endpoints); routed -0.105 ns (fast);
+       sign-off -0.118 ns (fast)
+     - 11
+     - 72 slew pins routed; 0 router violations; 156 antenna nets
+     -
+   * - r27b
+     - the routed round of ``45a9ea2`` on r27's detailed route (long nets
+       held during hold repair) (``r27_release.rst``)
+     - R27B_SETUP
+     -
+     - R27B_HOLD
+     -
+     - R27B_ELEC
+     -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -351,7 +371,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst`` and ``r27a_clock_layers.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst`` and ``r27_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and

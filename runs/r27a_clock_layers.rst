@@ -98,3 +98,10 @@ check moved to ``flow/clock_arrivals.tcl``, so that only the global-route
 stage's hash reads it. How far global routing's estimate of the clock nets
 agrees with their extraction is left to the release run that followed
 (r27).
+
+A second global route of r27a's stages with the 1.0 ns limit (commit
+``77c3c9f``, placement and tree rebuilt with equal results) passed the
+check (largest rise +0.634 ns), ended its first route with 88 overflow,
+and began hold repair from -0.297 ns on 590 endpoints (r26: -1.112 ns on
+1,057). It was stopped there at 17:00, when the release run r27 reached
+the same stage, to keep the machine's cores for r27.

@@ -10,7 +10,7 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports, records, wal
 
 The RTL is frozen at commit `4dba3d4`. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in `runs/`. The outline is frozen with it: core 2353.92 x 1568.70 um from 52% utilization and a 3:2 aspect, and a die of 2376.00 x 1583.82 um (3,763,156 um2, aspect 1.5002) with margins of whole sites and rows (`doc/plan.rst`, Floorplan).
 
-There are two revisions from the same RTL. The databases of run r20b (the base revision) and of its ECO rounds are signed off (SIGNOFF PASS). The committed flow has not yet given SIGNOFF PASS from a clean checkout on this machine: the release runs r23, r25 and r26 (`runs/r23_release.rst`, `runs/r25_release.rst`, `runs/r26_release.rst`) failed the base sign-off, so release 1.0 is not marked (see Status). The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
+There are two revisions from the same RTL. The databases of run r20b (the base revision) and of its ECO rounds are signed off (SIGNOFF PASS). The committed flow has not yet given SIGNOFF PASS from a clean checkout on this machine: the release runs r23, r25, r26 and r27 (`runs/r23_release.rst`, `runs/r25_release.rst`, `runs/r26_release.rst`, `runs/r27_release.rst`) failed the base sign-off, so release 1.0 is not marked (see Status). The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
 
 ## Targets and results
 
@@ -23,7 +23,9 @@ Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` follo
 
 - r24 (`runs/r24_routes.rst`, commit `55c5a01`) ran the routed round with the route handling of `flow/routes.tcl` on a copy of r23's stages: slew and capacitance misses fell from 7 and 1 to 0, and its base sign-off gave **SIGNOFF PASS** (setup +0.103 ns, fast hold +0.051 ns). It is not a clean-checkout run.
 - r25 (`runs/r25_release.rst`, commit `55c5a01`, clean checkout on this machine) synthesized another netlist than r23 from the same inputs (the cause is not found) and so placed and routed anew. Base revision: **SIGNOFF FAIL** on `electrical` (one SRAM input, `u_stack.u_hi/A_DIN[8]`, 0.6205 ns against 0.5952 ns) and on `rebuilt` (the pin placer ordered 324 pins differently from the committed view). Setup +0.101 ns, fast hold +0.0505 ns and every other check passed. The machine was shut down during its ECO rounds. The fixes of both failures (`78bf17c`, `18429ae`, `88b6f9a`) were in r26.
-- r26 (`runs/r26_release.rst`, commit `88b6f9a`, clean checkout on a new machine of the same kind, about 2 h 15 min for both revisions) passed `rebuilt` (pins from the committed view) and `lock`, but synthesized yet another netlist. Global routing's estimate of one clock net that goes round `u_bank1.u_lo` put six leaf buffers 1.5 ns late, and hold repair at global routing added about 1,300 delay cells for a miss that the extraction does not show (0.35 ns of skew there). Base revision: **SIGNOFF FAIL** on setup (-0.575 ns), slew (10 pins, on those delay cells) and port skew (0.556 ns against 0.5 ns). ECO revision: **SIGNOFF FAIL** on slew and port skew; its setup passes at 7.2 ns (+0.016 ns, 0 added, 21 moved). The proposed fix (clock nets on Metal4 and Metal5, and a check of the leaf arrivals before hold repair at global routing) is not in the flow and has not been run.
+- r26 (`runs/r26_release.rst`, commit `88b6f9a`, clean checkout on a new machine of the same kind, about 2 h 15 min for both revisions) passed `rebuilt` (pins from the committed view) and `lock`, but synthesized yet another netlist. Global routing's estimate of one clock net that goes round `u_bank1.u_lo` put six leaf buffers 1.5 ns late, and hold repair at global routing added about 1,300 delay cells for a miss that the extraction does not show (0.35 ns of skew there). Base revision: **SIGNOFF FAIL** on setup (-0.575 ns), slew (10 pins, on those delay cells) and port skew (0.556 ns against 0.5 ns). ECO revision: **SIGNOFF FAIL** on slew and port skew; its setup passes at 7.2 ns (+0.016 ns, 0 added, 21 moved). Its fix, clock nets on Metal4 and Metal5 and a check of every clock pin's arrival before hold repair at global routing, is in the flow since `20ebd1a` and `77c3c9f`.
+- r27a (`runs/r27a_clock_layers.rst`, commit `20ebd1a`, clean checkout) stopped at that check, whose limit was then 0.5 ns: with clock nets on Metal4 and Metal5 the 7,729 clock pins' arrivals rose from the tree stage's estimate to global routing's by 0.06 ns at the median and 0.63 ns at most, and by 0.71 and 1.81 ns with Metal2 to Metal5 on the same tree. The limit is 1.0 ns since `77c3c9f`.
+- r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um; trial r27b reran the round on r27's detailed route (results in `runs/r27_release.rst`).
 
 The table gives r20b's figures. Where r23 or r25 differ, the Status section says so.
 
@@ -55,7 +57,7 @@ Closed: the specification and interface (`doc/`), the reference model and its ca
 
 Open, the base revision:
 
-- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
+- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
 - Synthesis does not repeat on this machine: of ten syntheses of one commit with equal inputs, five gave r23's netlist and the others three other netlists, differing in the buffering and ties of `u_merge.next_item` (`runs/r25_release.rst`). Each clean run is therefore a new sample of placement and routing. The cause is not found; with address-space randomization off (`setarch -R`) three syntheses still gave two netlists (`runs/r26_release.rst`).
 - The committed flow does not reproduce r20b on every machine. The release run r23, from a clean checkout of `0ea73e3` on this machine, gave the same figures as r20 through global routing. Its detailed routing departed in its first pass (28,693 violations against 28,610, at 12 threads on both). Its routed round left 7 slew pins (up to 2.866 ns against 1 ns, slow corner) and one capacitance pin (0.44 pF against 0.30 pF), so sign-off's `electrical` check failed.
   - The pins: `_70195_/A2`, `_70264_/A2` and `_70275_/A2` with their drivers `_70193_` and `place14770`, and `u_clip.window_top[10]` D. The first three are loads of single wires about 280 um long from the merger's region in the centre channel.
@@ -64,6 +66,7 @@ Open, the base revision:
   - A second routed round of the same kind, run by hand on a copy of r23's build (r23b), resized the drivers and left 3 slew pins, the far ends of the long wires (up to 1.53 ns).
   - Since `55c5a01` the routed round keeps a rerouted net on its last route where the new one is far longer, and puts a repeater at the middle of a long route whose far load still misses its slew limit (`flow/routes.tcl`); on r23's routing this cleared every slew and capacitance miss (r24). Repeaters sized for routed wires ahead of routing are still open: global routing reports 11 to 13 slew misses by its own estimates.
   - r23's setup (+0.074 ns flow), hold, clocks, DRC, LVS, IR drop and antenna checks passed.
+- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns and r27 0.543 ns, the last two at `u_merge.state[3]`. In r27 its clock runs through a long branch to the merger's strip on the east edge: nets of 0.25, 0.15 and 0.20 pF at the tree's second and third levels and a 0.33 pF net from `clkbuf_7_78_0` to six leaf buffers, against about 0.05 pF for most stages. Not fixed. Proposed, not run: build the tree with the clock wire estimate of the layers that clocks now route on (Metal4 and Metal5, `set_wire_rc -clock -layer`), so that the tree builder balances the wires that it gets, and check the port registers' arrival spread at the tree stage and at global routing before the run goes on.
 - The macros' clock arrives about 1.1 ns after the registers' at the slow corner (3.33 against 2.22 ns at `u_bank1.u_hi`), through seven `delaybuf_*_clk` buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs (with the macros' 0.98 ns hold time) and limits the SRAM read paths at 7.2 ns.
 - The clock tree clusters sinks on both sides of a macro; at global routing hold repair started from -0.758 ns on 993 endpoints in r20 (`runs/r20_placement.rst`).
 - Global routing of r20 ended with 117 overflowing gcells at the bank channels' ends (r19: 27); detailed routing resolved them in 8 rounds.
@@ -87,7 +90,7 @@ The ECO revision is signed off (SIGNOFF PASS at 7.2 ns, `runs/eco_r20b.rst`).
 
 Release:
 
-- Release 1.0 is not marked. r22, a clean-checkout `make signoff` of `7c0ee31`, rebuilt r20b and its ECO rounds byte for byte and gave SIGNOFF PASS for the base revision. Its machine was shut down during the ECO sign-off, and its build was lost. r23, a clean-checkout run of `0ea73e3` on this machine, reached the end of its base sign-off in about 4 h 20 min and failed it on slew (above). r25, a clean-checkout run of `55c5a01`, failed its base sign-off on one slew pin and the pin view, and its machine was shut down during the ECO rounds. r26, a clean-checkout run of `88b6f9a` with those fixes, failed both sign-offs on the clock-net estimate at global routing (`runs/r26_release.rst`). A clean run of a commit with that fixed, passing both sign-offs, is what release 1.0 needs.
+- Release 1.0 is not marked. r22, a clean-checkout `make signoff` of `7c0ee31`, rebuilt r20b and its ECO rounds byte for byte and gave SIGNOFF PASS for the base revision. Its machine was shut down during the ECO sign-off, and its build was lost. r23, a clean-checkout run of `0ea73e3` on this machine, reached the end of its base sign-off in about 4 h 20 min and failed it on slew (above). r25, a clean-checkout run of `55c5a01`, failed its base sign-off on one slew pin and the pin view, and its machine was shut down during the ECO rounds. r26, a clean-checkout run of `88b6f9a` with those fixes, failed both sign-offs on the clock-net estimate at global routing (`runs/r26_release.rst`). r27, a clean-checkout run of `77c3c9f` with that fixed, failed its base sign-off on the routed round's rejection and on port skew (`runs/r27_release.rst`). A clean run of a commit with both fixed, passing both sign-offs, is what release 1.0 needs.
 
 Open, both:
 
@@ -117,6 +120,6 @@ The project needs the installed `signoff` command (the sign-off tool; only its S
 
 ## Building and tests
 
-`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with one judged routed round, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, `views-check`, and the self-tests on the base revision), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r20b used `-j 7 --record`). With `make -j2 signoff` the base revision's checks and sign-off run beside the ECO rounds (`signoff-base`, `signoff-eco`); each stage keeps its pinned thread count, so the results do not depend on it. The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
+`make signoff` builds both revisions from the RTL to the GDS and the hand-off views: the base revision in `build/flow` (`make route`, `make repair` with one judged routed round, `make final`, `make views`, and `make routed-timing` at 7.5 and 7.2 ns), then the ECO rounds and the ECO revision in `build/flow/eco` (`make eco`, `make eco-final`). It runs the project's own checks on both routed databases and netlists (`check-floorplan`, `scan-shift`, `xcheck`, `views-check`, and the self-tests on the base revision, among them `clock-arrivals-selftest`), and then `signoff run` on `signoff/hornet_hex.toml` and `signoff/hornet_hex_eco.toml` with any `SIGNOFF_ARGS` (r20b used `-j 7 --record`). With `make -j2 signoff` the base revision's checks and sign-off run beside the ECO rounds (`signoff-base`, `signoff-eco`); each stage keeps its pinned thread count, so the results do not depend on it. The design is flat, one level with no partition, so flat timing is the sign-off's own timing check. `make images` and `make layout-image` draw the placement, congestion and layout pictures.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the committed cases are what the generator writes, runs `signoff run signoff/hornet_hex.toml --only lock,design,bench,coverage,mutants`, builds the flow through global placement, runs `signoff run --early` on that database, runs the floorplan check and its self-test, runs the scan shift and reset simulations' self-tests (the latter on the synthesized netlist), and runs the lockstep check of the surviving mutants and its self-test (`make survivors`, `make survivors-selftest`). It took 20 to 31 minutes in the last runs on a clean clone.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the committed cases are what the generator writes, runs `signoff run signoff/hornet_hex.toml --only lock,design,bench,coverage,mutants`, builds the flow through global placement, runs `signoff run --early` on that database, runs the floorplan check and its self-test, runs the scan shift and reset simulations' self-tests (the latter on the synthesized netlist) and the self-test of the global-route stage's clock arrival check, and runs the lockstep check of the surviving mutants and its self-test (`make survivors`, `make survivors-selftest`). It took 20 to 31 minutes in the last runs on a clean clone.
