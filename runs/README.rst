@@ -340,11 +340,11 @@ excluded.
    * - r27b
      - the routed round of ``45a9ea2`` on r27's detailed route (long nets
        held during hold repair) (``r27_release.rst``)
-     - R27B_SETUP
+     - routed round kept: +0.191 ns (flow, extracted)
      -
-     - R27B_HOLD
+     - +0.135 ns slow, +0.018 ns fast (flow)
      -
-     - R27B_ELEC
+     - 0 slew, 0 capacitance (flow); antennas 166, 5, 0 nets in three rounds
      -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring

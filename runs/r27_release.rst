@@ -117,3 +117,21 @@ r27's build (only the round and its judge run again, from r27's detailed
 route and extraction). The round's hold repair held 6,635 nets and added
 4 buffers (162 endpoints within the 0.1 ns margin, last
 ``bank_a_write_data[134]`` SCD at +0.001 ns).
+The round routed 861 nets again (4 route repeaters, as in r27), took
+2,994 s, and repaired antennas in three rounds (166, 5, 0 nets). Its judge
+read, with the candidate's own extraction::
+
+  5_2_repair extracted 7.5 ns
+  setup wns slow                         0.191
+  hold wns slow                          0.135
+  hold wns fast                          0.018
+  sram input hold fast                   0.101
+  rast_ready to B_REN setup slow         0.191
+  max slew violations                        0
+  max capacitance violations                 0
+  round kept
+
+against +0.095 ns setup, -0.105 ns fast hold and 72 slew pins before the
+round. The fast-corner hold margin is thin (+0.018 ns, the flow's own
+figure; r20b's sign-off read 35 ps less fast hold than the flow on its
+database, ``doc/plan.rst``, Wire estimates).
