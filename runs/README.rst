@@ -381,5 +381,5 @@ r19. ``r10_placement.png`` and
 routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
 ``r20b_layout.png`` the routed layout of r20b's final database,
-``r23_layout.png`` that of r23's and ``r26_layout.png`` that of r26's. ``signoff.csv`` holds the figures of
+``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's and ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round). ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``.

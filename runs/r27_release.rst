@@ -9,8 +9,8 @@ compared the lock (``lock`` passed). The base sign-off had failed four
 checks when the run was stopped at 19:00, 23 minutes into it, with
 ``drc`` and ``lvs`` still running and the ECO half in its first round, to
 free the machine for trial r27b (below). There is no ``--record`` row and
-no layout picture of r27: its final database is its detailed route,
-unrepaired.
+no layout picture of r27 itself: its final database is its detailed route,
+unrepaired. ``r27b_layout.png`` is the final database of trial r27b.
 
 Stages
 ------
@@ -135,3 +135,29 @@ against +0.095 ns setup, -0.105 ns fast hold and 72 slew pins before the
 round. The fast-corner hold margin is thin (+0.018 ns, the flow's own
 figure; r20b's sign-off read 35 ps less fast hold than the flow on its
 database, ``doc/plan.rst``, Wire estimates).
+
+``make final`` wrote its GDS, and ``signoff run signoff/hornet_hex.toml
+-D build=build/flow --only antenna,parasitics,slack,clocks,electrical,routing
+-j 7`` (its own ``--out``) then gave, on r27b's final database::
+
+  PASS  antenna      1 of 1 items passed, 106 s
+  PASS  electrical   19 of 19 items passed, 228 s
+  PASS  parasitics   3 of 3 items passed, 233 s
+  PASS  slack        36 of 36 items passed, 234 s
+  FAIL  clocks       15 of 16 items passed, 427 s
+          fail port_skew/func/slow_1p08V_125C/clk: 0.54559 ns (at most 0.5),
+          u_merge.state[3]$_DFF_PN0_/CLK at 2.962, mean 2.416; 1 of 404 port
+          registers over
+  PASS  routing      6 of 6 items passed, 522 s
+  figures: wire_length_um=4.0084e+06 period_ns=7.5 setup_slack_ns=0.20771
+  hold_slack_ns=0.00778
+  SIGNOFF FAIL hornet_hex (not signed off): 5 passed; failed: clocks
+
+The other checks (DRC, LVS, IR drop, equivalence and the rest) were not
+run on r27b, nor were the ECO rounds. r27b is not a clean-checkout run:
+its stages up to detailed routing are r27's, from commit ``77c3c9f``.
+Hold passes with +0.008 ns at sign-off, against the flow's +0.018 ns.
+
+With the round's fix, port skew is the one class left among the checks
+run; it is a property of the clock tree (above), and the next change
+belongs at the tree stage.

@@ -25,7 +25,7 @@ Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` follo
 - r25 (`runs/r25_release.rst`, commit `55c5a01`, clean checkout on this machine) synthesized another netlist than r23 from the same inputs (the cause is not found) and so placed and routed anew. Base revision: **SIGNOFF FAIL** on `electrical` (one SRAM input, `u_stack.u_hi/A_DIN[8]`, 0.6205 ns against 0.5952 ns) and on `rebuilt` (the pin placer ordered 324 pins differently from the committed view). Setup +0.101 ns, fast hold +0.0505 ns and every other check passed. The machine was shut down during its ECO rounds. The fixes of both failures (`78bf17c`, `18429ae`, `88b6f9a`) were in r26.
 - r26 (`runs/r26_release.rst`, commit `88b6f9a`, clean checkout on a new machine of the same kind, about 2 h 15 min for both revisions) passed `rebuilt` (pins from the committed view) and `lock`, but synthesized yet another netlist. Global routing's estimate of one clock net that goes round `u_bank1.u_lo` put six leaf buffers 1.5 ns late, and hold repair at global routing added about 1,300 delay cells for a miss that the extraction does not show (0.35 ns of skew there). Base revision: **SIGNOFF FAIL** on setup (-0.575 ns), slew (10 pins, on those delay cells) and port skew (0.556 ns against 0.5 ns). ECO revision: **SIGNOFF FAIL** on slew and port skew; its setup passes at 7.2 ns (+0.016 ns, 0 added, 21 moved). Its fix, clock nets on Metal4 and Metal5 and a check of every clock pin's arrival before hold repair at global routing, is in the flow since `20ebd1a` and `77c3c9f`.
 - r27a (`runs/r27a_clock_layers.rst`, commit `20ebd1a`, clean checkout) stopped at that check, whose limit was then 0.5 ns: with clock nets on Metal4 and Metal5 the 7,729 clock pins' arrivals rose from the tree stage's estimate to global routing's by 0.06 ns at the median and 0.63 ns at most, and by 0.71 and 1.81 ns with Metal2 to Metal5 on the same tree. The limit is 1.0 ns since `77c3c9f`.
-- r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um; trial r27b reran the round on r27's detailed route (results in `runs/r27_release.rst`).
+- r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um. Trial r27b reran the round of `45a9ea2` on r27's detailed route: the round was kept (flow, extracted: setup +0.191 ns, hold +0.018 ns fast, 0 slew and capacitance pins, antennas repaired), and `signoff run --only antenna,parasitics,slack,clocks,electrical,routing` on its final database passed all but `clocks`: port skew 0.546 ns at `u_merge.state[3]` (sign-off setup +0.208 ns, hold +0.008 ns). Its other checks and its ECO rounds were not run; it is not a clean-checkout run. `runs/r27b_layout.png` is its final database.
 
 The table gives r20b's figures. Where r23 or r25 differ, the Status section says so.
 
@@ -57,7 +57,7 @@ Closed: the specification and interface (`doc/`), the reference model and its ca
 
 Open, the base revision:
 
-- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
+- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b, where antenna, slew, hold and setup then passed at sign-off and port skew did not), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
 - Synthesis does not repeat on this machine: of ten syntheses of one commit with equal inputs, five gave r23's netlist and the others three other netlists, differing in the buffering and ties of `u_merge.next_item` (`runs/r25_release.rst`). Each clean run is therefore a new sample of placement and routing. The cause is not found; with address-space randomization off (`setarch -R`) three syntheses still gave two netlists (`runs/r26_release.rst`).
 - The committed flow does not reproduce r20b on every machine. The release run r23, from a clean checkout of `0ea73e3` on this machine, gave the same figures as r20 through global routing. Its detailed routing departed in its first pass (28,693 violations against 28,610, at 12 threads on both). Its routed round left 7 slew pins (up to 2.866 ns against 1 ns, slow corner) and one capacitance pin (0.44 pF against 0.30 pF), so sign-off's `electrical` check failed.
   - The pins: `_70195_/A2`, `_70264_/A2` and `_70275_/A2` with their drivers `_70193_` and `place14770`, and `u_clip.window_top[10]` D. The first three are loads of single wires about 280 um long from the merger's region in the centre channel.
@@ -66,7 +66,7 @@ Open, the base revision:
   - A second routed round of the same kind, run by hand on a copy of r23's build (r23b), resized the drivers and left 3 slew pins, the far ends of the long wires (up to 1.53 ns).
   - Since `55c5a01` the routed round keeps a rerouted net on its last route where the new one is far longer, and puts a repeater at the middle of a long route whose far load still misses its slew limit (`flow/routes.tcl`); on r23's routing this cleared every slew and capacitance miss (r24). Repeaters sized for routed wires ahead of routing are still open: global routing reports 11 to 13 slew misses by its own estimates.
   - r23's setup (+0.074 ns flow), hold, clocks, DRC, LVS, IR drop and antenna checks passed.
-- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns and r27 0.543 ns, the last two at `u_merge.state[3]`. In r27 its clock runs through a long branch to the merger's strip on the east edge: nets of 0.25, 0.15 and 0.20 pF at the tree's second and third levels and a 0.33 pF net from `clkbuf_7_78_0` to six leaf buffers, against about 0.05 pF for most stages. Not fixed. Proposed, not run: build the tree with the clock wire estimate of the layers that clocks now route on (Metal4 and Metal5, `set_wire_rc -clock -layer`), so that the tree builder balances the wires that it gets, and check the port registers' arrival spread at the tree stage and at global routing before the run goes on.
+- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns and r27 0.543 ns, the last two at `u_merge.state[3]`. In r27 its clock runs through a long branch to the merger's strip on the east edge: nets of 0.25, 0.15 and 0.20 pF at the tree's second and third levels and a 0.33 pF net from `clkbuf_7_78_0` to six leaf buffers, against about 0.05 pF for most stages. r27b, with every other timing check passing, read 0.546 ns there. Not fixed. Proposed, not run: build the tree with the clock wire estimate of the layers that clocks now route on (Metal4 and Metal5, `set_wire_rc -clock -layer`), so that the tree builder balances the wires that it gets, and check the port registers' arrival spread at the tree stage and at global routing before the run goes on.
 - The macros' clock arrives about 1.1 ns after the registers' at the slow corner (3.33 against 2.22 ns at `u_bank1.u_hi`), through seven `delaybuf_*_clk` buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs (with the macros' 0.98 ns hold time) and limits the SRAM read paths at 7.2 ns.
 - The clock tree clusters sinks on both sides of a macro; at global routing hold repair started from -0.758 ns on 993 endpoints in r20 (`runs/r20_placement.rst`).
 - Global routing of r20 ended with 117 overflowing gcells at the bank channels' ends (r19: 27); detailed routing resolved them in 8 rounds.
