@@ -77,8 +77,7 @@ because the judge kept the unrepaired detailed route.
 Cause of the rejected round
 ---------------------------
 
-Read from the round's candidate with its own extracted parasitics (a
-script of the session, not kept)::
+Read from the round's candidate with its own extracted parasitics (a diagnosis script, not kept)::
 
   _75529_/Y (sg13g2_nand2_1)            0.004 pF          8.369
   place14561/X (sg13g2_buf_2)  3 loads  0.193 pF  0.619   8.895

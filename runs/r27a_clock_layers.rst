@@ -49,7 +49,7 @@ The check's report (``reports/5_1_grt_clock.rpt``), first lines::
 Diagnosis
 ---------
 
-A script of the run's own (not kept) read r27a's ``4_cts.odb``, took the
+A diagnosis script (not kept) read r27a's ``4_cts.odb``, took the
 clock arrivals with the placement estimate, routed globally as the stage
 does, and took them again with global-route parasitics, once with clock
 nets on Metal4 and Metal5 and once on Metal2 to Metal5 (r26's setting),
