@@ -65,7 +65,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(call run_stage,$(OPENROAD) flow/place.tcl,3_place)
 
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/cts.tcl flow/clock_sides.tcl flow/common.tcl flow/timing_report.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,4_cts)

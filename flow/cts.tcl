@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing_report.tcl
+source flow/clock_sides.tcl
 
 read_db $::env(BUILD)/3_place.odb
 load_liberty
@@ -80,6 +81,10 @@ if {[llength [clock_strays]] != 0} {
   error "cts: registers still on trunk nets after their leaf buffers"
 }
 puts "cts: $index registers on trunk nets given a leaf buffer ($::env(CTS_STRAY_BUFFER))"
+
+# clock buffers against a macro's edge go to the side where fewer of their
+# wires cross the macro (flow/clock_sides.tcl)
+move_clock_buffers [dbu $::env(CLOCK_SIDE_DISTANCE)]
 estimate_parasitics -placement
 detailed_placement
 

@@ -110,6 +110,10 @@ export CTS_BUF_DISTANCE := 100
 # the leaf buffer given to each register that the tree builder leaves on a
 # trunk net (flow/cts.tcl)
 export CTS_STRAY_BUFFER := sg13g2_buf_4
+# a clock buffer within this distance (um) of a macro's lower or upper edge
+# may be moved to the other edge (flow/clock_sides.tcl); the tree builder
+# leaves them 6 to 12 um from the bank macros
+export CLOCK_SIDE_DISTANCE := 20
 
 # global route
 export ROUTE_LAYERS := Metal2-Metal5
