@@ -917,7 +917,25 @@ the builder leaves on a trunk net, beside the next level's buffers, gets a
 leaf buffer (``sg13g2_buf_4``) of its own beside it. r19's tree had 27 such
 registers, fed a level early by trunk wires up to 530 um long, and one of
 them (``stack_enable``, in the stack channel, fed round the upper stack
-macro) missed the 150 ps clock-pin slew at the typical corner. The stage
+macro) missed the 150 ps clock-pin slew at the typical corner. The tree builder
+also moves a buffer whose branch point falls on a macro to the macro's
+nearest edge, whichever side its loads lie on. In r27 the clock path of
+``u_merge.state[3]``, in the channel between ``u_bank2.u_hi`` and
+``u_bank3.u_lo``, crossed ``u_bank2.u_hi`` four times; the banks block
+Metal1 to Metal3 and most of Metal4, so each crossing was routed round the
+macro (nets of 0.15 to 0.34 pF), and the register's extracted arrival was
+0.60 ns over the registers' mean at the slow corner (port skew 0.546 ns at
+sign-off, against its 0.5 ns). Since commit ``e85385b`` each clock buffer
+within ``CLOCK_SIDE_DISTANCE`` (20 um) of a macro's lower or upper edge is
+moved to the other edge when fewer of its wires then cross the macro, the
+deepest buffers first (``flow/clock_sides.tcl``). On r27's placement this
+moved 24 buffers and cut the wires that cross a macro from buffers at its
+edges from 145 to 92. Global routing of the two tree stages (clock nets only
+read, no repair; diagnosis scripts, not kept) gave: all registers' clock
+arrivals at the slow corner 2.28 to 3.00 ns (mean 2.62) before and 2.26 to
+2.88 ns (mean 2.50) after; the 372 registers on port paths from -0.13 to
++0.37 ns of the mean before and -0.04 to +0.22 ns after, with
+``u_merge.state[3]`` still the latest. The stage
 reports give the worst clock-pin slew of the registers. The constraints are read again once the tree is
 built, so that the port budgets count from the registers' mean clock
 arrival, and setup and hold are then repaired at both corners with the scan
