@@ -346,6 +346,17 @@ excluded.
      -
      - 0 slew, 0 capacitance (flow); antennas 166, 5, 0 nets in three rounds
      -
+   * - r27c
+     - the tree stage of ``e85385b`` (clock buffers moved across a macro)
+       on r27's placement, judged at global routing without repair
+       (``r27c_clock_sides.rst``)
+     - tree +0.260 ns
+     -
+     - tree +0.098 ns (fast)
+     -
+     - port-path registers' clock within -0.04 to +0.22 ns of the mean
+       at global routing (r27's tree: -0.13 to +0.37 ns)
+     -
 
 r11 is the flow of r10 on later RTL, whose bucket, clipper, merger and ring
 were still changing (47,145 cells and 7,556 flops at synthesis). Its
@@ -371,7 +382,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst`` and ``r27_release.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst`` and ``r27c_clock_sides.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and

@@ -66,7 +66,7 @@ Open, the base revision:
   - A second routed round of the same kind, run by hand on a copy of r23's build (r23b), resized the drivers and left 3 slew pins, the far ends of the long wires (up to 1.53 ns).
   - Since `55c5a01` the routed round keeps a rerouted net on its last route where the new one is far longer, and puts a repeater at the middle of a long route whose far load still misses its slew limit (`flow/routes.tcl`); on r23's routing this cleared every slew and capacitance miss (r24). Repeaters sized for routed wires ahead of routing are still open: global routing reports 11 to 13 slew misses by its own estimates.
   - r23's setup (+0.074 ns flow), hold, clocks, DRC, LVS, IR drop and antenna checks passed.
-- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns and r27 0.543 ns, the last two at `u_merge.state[3]`. In r27 its clock runs through a long branch to the merger's strip on the east edge: nets of 0.25, 0.15 and 0.20 pF at the tree's second and third levels and a 0.33 pF net from `clkbuf_7_78_0` to six leaf buffers, against about 0.05 pF for most stages. r27b, with every other timing check passing, read 0.546 ns there. Not fixed. Proposed, not run: build the tree with the clock wire estimate of the layers that clocks now route on (Metal4 and Metal5, `set_wire_rc -clock -layer`), so that the tree builder balances the wires that it gets, and check the port registers' arrival spread at the tree stage and at global routing before the run goes on.
+- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns, r27 0.543 ns and r27b 0.546 ns, the last three at `u_merge.state[3]`. Cause (trial r27c, `runs/r27c_clock_sides.rst`): the tree builder moves a buffer whose branch point falls on a macro to the macro's nearest edge, whatever side its loads lie on, and that register's clock path crossed `u_bank2.u_hi` four times, each crossing routed round the macro (nets of 0.15 to 0.34 pF). Since `e85385b` the tree stage moves such a buffer to the other edge when fewer of its wires then cross the macro (`flow/clock_sides.tcl`). On r27's placement this took the 372 port-path registers from -0.13 to +0.37 ns of the mean to -0.04 to +0.22 ns at global routing (the extraction read r27's +0.37 as +0.60). Not yet shown on a routed, extracted database: the clean run r28 of `eb2ef8c` is the first.
 - The macros' clock arrives about 1.1 ns after the registers' at the slow corner (3.33 against 2.22 ns at `u_bank1.u_hi`), through seven `delaybuf_*_clk` buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs (with the macros' 0.98 ns hold time) and limits the SRAM read paths at 7.2 ns.
 - The clock tree clusters sinks on both sides of a macro; at global routing hold repair started from -0.758 ns on 993 endpoints in r20 (`runs/r20_placement.rst`).
 - Global routing of r20 ended with 117 overflowing gcells at the bank channels' ends (r19: 27); detailed routing resolved them in 8 rounds.
