@@ -120,6 +120,10 @@ Tree stage log::
    * - 50 macro clock pins: least, mean, largest
      - 2.472, 2.633, 2.776 ns
      - 2.446, 2.607, 2.745 ns
+   * - rise of the 7,729 clock pins from the tree stage's placement
+       estimate to global routing's: median, 99th percentile, largest
+     - +0.020, +0.293, +0.440 ns
+     - -0.050, +0.152, +0.335 ns
 
 Reading
 -------
