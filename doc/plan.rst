@@ -935,7 +935,21 @@ read, no repair; diagnosis scripts, not kept) gave: all registers' clock
 arrivals at the slow corner 2.28 to 3.00 ns (mean 2.62) before and 2.26 to
 2.88 ns (mean 2.50) after; the 372 registers on port paths from -0.13 to
 +0.37 ns of the mean before and -0.04 to +0.22 ns after, with
-``u_merge.state[3]`` still the latest. The stage
+``u_merge.state[3]`` still the latest. The move does not remove a
+crossing where a buffer's loads lie on both sides of a macro, and the tree
+builder places its branch points by the sinks alone. The bank macros'
+Metal4 obstructions are full-height bars 3.9 um wide every 8.84 um, joined
+by horizontal bars, and Metal5 runs across, so no clock wire within the
+specification's top layer (Metal5) crosses a bank upright: each is routed
+round the macro's end. On r28's tree at global routing, registers whose
+clock path crosses no macro read a median of -0.05 ns and at most
++0.13 ns against the mean, those with one crossing +0.07 and +0.51 ns
+(``runs/r28_release.rst``). Allowing clock nets on TopMetal1, which the
+specification's top layer rules out and which was run as a diagnosis only,
+narrowed the same tree's spread from 0.76 to 0.33 ns. Open: a tree that
+brings the clock into each channel between macros along a corridor (the
+west strip, the gap between the bank columns, the east strip) instead of
+across a bank. The stage
 reports give the worst clock-pin slew of the registers. The constraints are read again once the tree is
 built, so that the port budgets count from the registers' mean clock
 arrival, and setup and hold are then repaired at both corners with the scan
@@ -1063,7 +1077,14 @@ The rest of hold repair uses plain buffers, not delay cells, and leaves
 in r27's round it put an ``sg13g2_buf_1`` on a routed 0.245 pF net on the
 way from ``rast_ready`` to ``u_bank2.u_hi/B_REN``, judged without its wire,
 and once routed and extracted that buffer drove 0.19 pF with 1.21 ns of
-slew and the path read -0.49 ns (``runs/r27_release.rst``). Placement, the tree and
+slew and the path read -0.49 ns (``runs/r27_release.rst``). A held net
+can keep a hold miss: in r28's round ``u_bucket.channel_data[1][17]``, fed
+straight from a flop whose clock is 0.43 ns earlier across a bank, was left
+at -0.001 ns (-0.006 ns once extracted), and the judge then kept the
+unrepaired detailed route. Hold repair therefore ends with the register
+inputs that it left under its margin, each given a delay cell at the pin
+as the SRAM inputs are (``repair_endpoint_hold``, ``flow/macro_hold.tcl``;
+trial r28d in ``runs/r28_release.rst``). Placement, the tree and
 global routing keep hold repair's own placement of the bulk delay: with
 pin-side delay from placement on (r21), 2,354 delay cells stood at the
 macros' pin edges and global routing overflowed in 691 gcells

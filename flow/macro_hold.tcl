@@ -69,6 +69,43 @@ proc repair_macro_hold {margin setup_margin refresh} {
   if {[llength $pins] == 0} {
     error "macro hold: no macro input pins"
   }
+  return [repair_pin_hold $pins $margin $setup_margin $refresh "macro hold" macro_hold "at macro inputs"]
+}
+
+# The register inputs that the general hold repair leaves under its margin
+# get the same treatment, a delay cell at the pin. In r28's routed round
+# hold repair held the nets whose pins span more than REPAIR_HOLD_MAX_SPAN,
+# and left u_bucket.channel_data[1][17] at -0.001 ns at the fast corner
+# (-0.006 ns once extracted): its data comes straight from a flop whose
+# clock is 0.43 ns earlier, across a bank, on a net longer than that span.
+# The round's judge then kept the unrepaired detailed route, with its 71
+# slew pins and 160 antenna nets, for that one endpoint. A cell at the pin
+# loads the long net with one input in place of the register's
+proc endpoint_hold_pins {margin} {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc repair_endpoint_hold {margin setup_margin refresh} {
+  set pins [endpoint_hold_pins $margin]
+  if {[llength $pins] == 0} {
+    puts "endpoint hold: no register input under $margin ns"
+    return 0
+  }
+  return [repair_pin_hold $pins $margin $setup_margin $refresh "endpoint hold" endpoint_hold "at register inputs"]
+}
+
+proc repair_pin_hold {pins margin setup_margin refresh label prefix where} {
   set ratio $::env(MACRO_HOLD_FAST_RATIO)
   set inserted 0
   set count 0
@@ -111,17 +148,17 @@ proc repair_macro_hold {margin setup_margin refresh} {
       set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
       incr count
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name macro_hold_$count -net_name macro_hold_net_$count
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
       incr placed
     }
-    puts [format "macro hold: round %d, %d pins under %.3f ns, %d delay cells placed, %d held by setup" \
-            $round [dict size $need] $margin $placed $limited]
+    puts [format "%s: round %d, %d pins under %.3f ns, %d delay cells placed, %d held by setup" \
+            $label $round [dict size $need] $margin $placed $limited]
     incr inserted $placed
     if {$placed == 0} {
       break
     }
     uplevel #0 $refresh
   }
-  puts "macro hold: $inserted delay cells at macro inputs"
+  puts "$label: $inserted delay cells $where"
   return $inserted
 }

@@ -165,6 +165,10 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 set_dont_use $::env(DONT_USE)
+# register inputs that hold repair left under its margin get delay cells at
+# the pin, so that a held long net is not left with a hold miss
+# (flow/macro_hold.tcl)
+repair_endpoint_hold $::env(HOLD_MARGIN) $::env(REPAIR_HOLD_SETUP_MARGIN) {}
 # loads that still miss their slew limit at the far end of a long route
 # get a repeater at its middle (flow/routes.tcl)
 set repeaters [repair_long_routes]

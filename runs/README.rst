@@ -346,6 +346,31 @@ excluded.
      -
      - 0 slew, 0 capacitance (flow); antennas 166, 5, 0 nets in three rounds
      -
+   * - r28
+     - clean-checkout ``make -j2 signoff`` of ``eb2ef8c`` (clock buffers
+       moved across a macro): routed round not kept (hold 0.000 to
+       -0.006 ns fast); base **SIGNOFF FAIL** on antenna, slew and hold;
+       port skew 0.487 ns passed; ECO stopped (``r28_release.rst``)
+     - global route -0.276 ns (1 endpoint); routed +0.106 ns; sign-off
+       +0.112 ns
+     - 0.000
+     - global route -0.025 ns (fast); routed 0.000 ns (fast); sign-off
+       -0.0018 ns (fast)
+     - 128
+     - 0 router violations; 71 slew pins routed (sign-off 76); 160
+       antenna nets; 0 DRC
+     - 1,069,041 um2 routed
+   * - r28a, r28b, r28c
+     - trials on r28's tree stage, judged at global routing
+       (``r28_release.rst``): loads moved off macro crossings; delay
+       chains on early branches; clock nets on TopMetal1 (diagnosis)
+     -
+     -
+     -
+     -
+     - port-path registers up to +0.549, +0.576 and +0.134 ns against
+       the mean (r28's tree: +0.514 ns)
+     -
    * - r27c
      - the tree stage of ``e85385b`` (clock buffers moved across a macro)
        on r27's placement, judged at global routing without repair
@@ -382,7 +407,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst`` and ``r27c_clock_sides.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst`` and ``r28_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
@@ -392,5 +417,5 @@ r19. ``r10_placement.png`` and
 routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
 ``r20b_layout.png`` the routed layout of r20b's final database,
-``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's and ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round). ``signoff.csv`` holds the figures of
-whole sign-off runs, written by ``signoff run --record``.
+``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round) and ``r28_layout.png`` that of r28's final database. ``signoff.csv`` holds the figures of
+whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` rows are r28's, the ``hornet_hex_eco`` rows r26's.

@@ -4,20 +4,20 @@ hornet_hex,bench_bucket_rate_pct,100
 hornet_hex,bench_cull_rate_pct,99
 hornet_hex,bench_descent_rate_pct,100
 hornet_hex,bench_out_rate_pct,100
-hornet_hex,cell_area_um2,1.08355e+06
+hornet_hex,cell_area_um2,1.06904e+06
 hornet_hex,core_area_um2,3.69259e+06
 hornet_hex,die_area_um2,3.76316e+06
 hornet_hex,die_aspect,1.50017
 hornet_hex,excepted_endpoints,232
 hornet_hex,exceptions,18
-hornet_hex,hold_slack_ns,0.04859
+hornet_hex,hold_slack_ns,-0.001797
 hornet_hex,max_delays_ns,57.5
 hornet_hex,period_ns,7.5
-hornet_hex,power_mw,70.5531
-hornet_hex,setup_slack_ns,-0.575177
+hornet_hex,power_mw,69.5314
+hornet_hex,setup_slack_ns,0.111842
 hornet_hex,synth_cells,52070
 hornet_hex,timed_endpoints,33555
-hornet_hex,wire_length_um,4.11245e+06
+hornet_hex,wire_length_um,4.09884e+06
 hornet_hex_eco,bench_band_latency_cycles,4
 hornet_hex_eco,bench_bucket_rate_pct,100
 hornet_hex_eco,bench_cull_rate_pct,99
