@@ -132,7 +132,32 @@ script (not kept) ran that step alone on r28's round candidate, with the
 candidate's extracted parasitics, then legalized only the new cells,
 routed the changed nets again and extracted the result as the round does.
 
-The trial was still running when this record was first written.
+It ran on 6 threads (the router on 8), in a build folder of its own, and
+its databases were read in the judge's order (parasitics before the
+constraints):
+
+.. list-table:: Trial r28d, extracted, 7.5 ns
+   :header-rows: 1
+
+   * - Figure
+     - r28's candidate (the judge's figures)
+     - after the step
+   * - setup, slow
+     - +0.112 ns
+     - +0.113 ns
+   * - hold, slow / fast
+     - +0.190 / -0.006 ns
+     - +0.192 / +0.096 ns
+   * - slew and capacitance pins
+     - 0, 0
+     - 0, 0
+
+The step placed 14 delay cells in two passes (13 pins under the 0.1 ns
+margin, then 1), none held back by setup; 27 nets were routed again, with
+0 router violations after the router's rounds. The check of antennas
+after routing found 3 nets, which the round's antenna repair, left out of
+the trial script, would have taken on. With these figures the judge keeps
+a round; sign-off was not run on the trial's database.
 
 Trials on r28's tree stage
 --------------------------

@@ -26,7 +26,7 @@ Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` follo
 - r26 (`runs/r26_release.rst`, commit `88b6f9a`, clean checkout on a new machine of the same kind, about 2 h 15 min for both revisions) passed `rebuilt` (pins from the committed view) and `lock`, but synthesized yet another netlist. Global routing's estimate of one clock net that goes round `u_bank1.u_lo` put six leaf buffers 1.5 ns late, and hold repair at global routing added about 1,300 delay cells for a miss that the extraction does not show (0.35 ns of skew there). Base revision: **SIGNOFF FAIL** on setup (-0.575 ns), slew (10 pins, on those delay cells) and port skew (0.556 ns against 0.5 ns). ECO revision: **SIGNOFF FAIL** on slew and port skew; its setup passes at 7.2 ns (+0.016 ns, 0 added, 21 moved). Its fix, clock nets on Metal4 and Metal5 and a check of every clock pin's arrival before hold repair at global routing, is in the flow since `20ebd1a` and `77c3c9f`.
 - r27a (`runs/r27a_clock_layers.rst`, commit `20ebd1a`, clean checkout) stopped at that check, whose limit was then 0.5 ns: with clock nets on Metal4 and Metal5 the 7,729 clock pins' arrivals rose from the tree stage's estimate to global routing's by 0.06 ns at the median and 0.63 ns at most, and by 0.71 and 1.81 ns with Metal2 to Metal5 on the same tree. The limit is 1.0 ns since `77c3c9f`.
 - r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um. Trial r27b reran the round of `45a9ea2` on r27's detailed route: the round was kept (flow, extracted: setup +0.191 ns, hold +0.018 ns fast, 0 slew and capacitance pins, antennas repaired), and `signoff run --only antenna,parasitics,slack,clocks,electrical,routing` on its final database passed all but `clocks`: port skew 0.546 ns at `u_merge.state[3]` (sign-off setup +0.208 ns, hold +0.008 ns). Its other checks and its ECO rounds were not run; it is not a clean-checkout run. `runs/r27b_layout.png` is its final database.
-- r28 (`runs/r28_release.rst`, commit `eb2ef8c`, clean checkout, another netlist) moved 25 clock buffers across a macro in the tree stage and routed with 0 violations (setup +0.106 ns extracted). Its routed round cleared the 71 slew pins and the 160 antenna nets but left one hold miss at the fast corner (-0.006 ns, extracted) on a net that the round's hold repair holds for its span, and the judge kept the unrepaired detailed route. Base sign-off: **SIGNOFF FAIL** on antenna, slew (76 pins) and hold (-0.0018 ns, one endpoint at the fast corner); port skew passed at 0.487 ns (limit 0.5 ns), setup +0.112 ns, DRC, LVS, IR drop (0.59%) and the 23 other checks passed. The ECO rounds were stopped in their first round. Since this record's commit the round ends its hold repair with delay cells at the register inputs that it left under its margin (`repair_endpoint_hold`); trial r28d ran that step on r28's round candidate (see its record).
+- r28 (`runs/r28_release.rst`, commit `eb2ef8c`, clean checkout, another netlist) moved 25 clock buffers across a macro in the tree stage and routed with 0 violations (setup +0.106 ns extracted). Its routed round cleared the 71 slew pins and the 160 antenna nets but left one hold miss at the fast corner (-0.006 ns, extracted) on a net that the round's hold repair holds for its span, and the judge kept the unrepaired detailed route. Base sign-off: **SIGNOFF FAIL** on antenna, slew (76 pins) and hold (-0.0018 ns, one endpoint at the fast corner); port skew passed at 0.487 ns (limit 0.5 ns), setup +0.112 ns, DRC, LVS, IR drop (0.59%) and the 23 other checks passed. The ECO rounds were stopped in their first round. Since this record's commit the round ends its hold repair with delay cells at the register inputs that it left under its margin (`repair_endpoint_hold`); trial r28d ran that step alone on r28's round candidate: 14 delay cells, 27 nets routed again, extracted hold at the fast corner from -0.006 to +0.096 ns, setup +0.113 ns, 0 slew and capacitance pins (sign-off not run on it; a clean run of the step is next).
 
 The table gives r20b's figures. Where r23 or r25 differ, the Status section says so.
 
