@@ -53,7 +53,9 @@ foreach macro $macros {
 }
 
 # elaboration
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$files
+# one parser thread, so that parsing adds no order of its own (alone, this
+# did not make synthesis repeat: see the tie names below)
+read_slang --threads 1 --top $top --keep-hierarchy --ignore-assertions {*}$files
 hierarchy -check -top $top
 
 # arrays become one register per word before synth can widen them, because
@@ -122,6 +124,14 @@ splitnets
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 opt_clean -purge
 insbuf -buf sg13g2_buf_1 A X
+# ties and port buffers are named after the net that they drive. Syntheses
+# of one commit assigned the same tie and buffer cells to their nets in
+# different orders (four of four with the default parser, one of eight with
+# one parser thread, gave netlists that differ only there), and the names
+# then changed placement and everything after it (runs/r29_release.rst)
+yosys rename -wire -suffix _tiehi t:sg13g2_tiehi
+yosys rename -wire -suffix _tielo t:sg13g2_tielo
+yosys rename -wire -suffix _buf t:sg13g2_buf_1
 
 check -assert -mapped
 tee -a $build/1_synth.stat stat {*}$stat_libs
