@@ -692,6 +692,20 @@ write ports into wider words, as it did with the bucket's ``band_tail``
 wide words, so that the sign-off's RTL match pairs them with the wrong RTL
 registers (r14).
 
+Synthesis repeats since ``8b0920c``. Before it, syntheses of one commit
+with equal inputs gave several netlists (ten in r25 gave four; four at the
+start of r29 gave three). They differed only in which tie cell and which
+port buffer drove which net (``u_merge.next_item`` and its neighbours), but
+the cells' names then changed global placement and everything after it, so
+that each clean run placed and routed a new netlist. The ties and port
+buffers are now named after the net that they drive (``rename -wire`` with
+the suffixes ``_tiehi``, ``_tielo`` and ``_buf``), and slang parses in one
+thread; eight syntheses of ``8b0920c`` then gave one netlist
+(``1_synth.v`` SHA-256 ``dc5fc2f7063a...``). One parser thread alone had
+not been enough (one of eight syntheses differed), and 8,888 ties that
+drive nets with generated names keep generated names; no variation among
+those was seen.
+
 Size
 ----
 
