@@ -360,6 +360,31 @@ excluded.
      - 0 router violations; 71 slew pins routed (sign-off 76); 160
        antenna nets; 0 DRC
      - 1,069,041 um2 routed
+   * - r29
+     - clean-checkout ``make -j2 signoff`` of ``8b0920c`` (synthesis
+       repeats; register-input hold step): routed round kept; base
+       **SIGNOFF FAIL** on slew only (6 pins of one net); port skew
+       0.294 ns (``r29_release.rst``)
+     - global route -0.050 ns (6 endpoints); routed -0.073 ns; round
+       +0.091 ns; sign-off +0.098 ns
+     - 0.000
+     - global route +0.051 ns (fast); routed -0.001 ns (fast); round
+       +0.095 ns (fast); sign-off +0.078 ns (fast)
+     - 40
+     - 0 router violations; slew pins 126 routed, 6 after the round
+       (sign-off 6, 1.081 ns); antennas 164 to 0; 0 DRC
+     - 1,066,938 um2 routed
+   * - r29a
+     - port clock trades at global routing (``flow/port_clocks.tcl``)
+       on r28's tree stage, and on r29's (``r29_release.rst``)
+     -
+     -
+     -
+     -
+     - r28's tree: port-path registers -0.085 to +0.520 ns of the mean
+       before, -0.085 to +0.226 ns after one trade; r29's tree: -0.059
+       to +0.197 ns, no trade
+     -
    * - r28a, r28b, r28c
      - trials on r28's tree stage, judged at global routing
        (``r28_release.rst``): loads moved off macro crossings; delay
@@ -407,7 +432,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst`` and ``r28_release.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst``, ``r28_release.rst`` and ``r29_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
@@ -417,5 +442,5 @@ r19. ``r10_placement.png`` and
 routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
 ``r20b_layout.png`` the routed layout of r20b's final database,
-``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round) and ``r28_layout.png`` that of r28's final database. ``signoff.csv`` holds the figures of
+``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round), ``r28_layout.png`` that of r28's final database and ``r29_layout.png`` that of r29's. ``signoff.csv`` holds the figures of
 whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` rows are r28's, the ``hornet_hex_eco`` rows r26's.

@@ -2,15 +2,15 @@
 
 `hornet_hex` is one channel of the mask-database hierarchy expander in the render ASIC of a reticle-inspection tool, built in IHP SG13G2. A swath-window command names a window and a root cell. The block walks the compiled database over an AXI4 read port, transforms and culls cell references and arrays, cuts the leaf trapezoids at band boundaries, sorts the pieces into band buckets held in eight two-port SRAMs, and sends the window's pieces to its rasterizer in ascending band order. Control and status registers sit on a 25 MHz register ring. The walker's stack lives in two single-port SRAMs.
 
-![routed layout of run r20b](runs/r20b_layout.png)
+![routed layout of run r29](runs/r29_layout.png)
 
-Routed layout of run r20b, the base revision's final database (cells, signal wires on Metal1 to Metal5, fillers and supply straps hidden).
+Routed layout of run r29, the latest clean-checkout run's final database of the base revision (cells, signal wires on Metal1 to Metal5, fillers and supply straps hidden). `runs/r20b_layout.png` is r20b's, the signed-off base revision's.
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, records, walk and piece rules, registers, resets). [doc/plan.rst](doc/plan.rst) gives the units, pipelines, memories, clocking, synthesis, size, floorplan, placement, power grid, scan chains, clock tree, routing, wire estimates and budgets, [doc/integration.rst](doc/integration.rst) what the chip needs to know and the hand-off views of both revisions, [doc/design_review.rst](doc/design_review.rst) the review of the plan, and [doc/verification.rst](doc/verification.rst) the testbench's runs and the project's own checks.
 
 The RTL is frozen at commit `4dba3d4`. From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in `runs/`. The outline is frozen with it: core 2353.92 x 1568.70 um from 52% utilization and a 3:2 aspect, and a die of 2376.00 x 1583.82 um (3,763,156 um2, aspect 1.5002) with margins of whole sites and rows (`doc/plan.rst`, Floorplan).
 
-There are two revisions from the same RTL. The databases of run r20b (the base revision) and of its ECO rounds are signed off (SIGNOFF PASS). The committed flow has not yet given SIGNOFF PASS from a clean checkout on this machine: the release runs r23, r25, r26, r27 and r28 (`runs/r23_release.rst`, `runs/r25_release.rst`, `runs/r26_release.rst`, `runs/r27_release.rst`, `runs/r28_release.rst`) failed the base sign-off, so release 1.0 is not marked (see Status). The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
+There are two revisions from the same RTL. The databases of run r20b (the base revision) and of its ECO rounds are signed off (SIGNOFF PASS). The committed flow has not yet given SIGNOFF PASS from a clean checkout on this machine: the release runs r23, r25, r26, r27, r28 and r29 (`runs/r23_release.rst`, `runs/r25_release.rst`, `runs/r26_release.rst`, `runs/r27_release.rst`, `runs/r28_release.rst`, `runs/r29_release.rst`) failed the base sign-off, so release 1.0 is not marked (see Status). The latest, r29 (commit `8b0920c`), failed it on six slew pins only, the loads of one net (29 checks passed, port skew 0.294 ns). The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved.
 
 ## Targets and results
 
@@ -27,6 +27,7 @@ Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` follo
 - r27a (`runs/r27a_clock_layers.rst`, commit `20ebd1a`, clean checkout) stopped at that check, whose limit was then 0.5 ns: with clock nets on Metal4 and Metal5 the 7,729 clock pins' arrivals rose from the tree stage's estimate to global routing's by 0.06 ns at the median and 0.63 ns at most, and by 0.71 and 1.81 ns with Metal2 to Metal5 on the same tree. The limit is 1.0 ns since `77c3c9f`.
 - r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um. Trial r27b reran the round of `45a9ea2` on r27's detailed route: the round was kept (flow, extracted: setup +0.191 ns, hold +0.018 ns fast, 0 slew and capacitance pins, antennas repaired), and `signoff run --only antenna,parasitics,slack,clocks,electrical,routing` on its final database passed all but `clocks`: port skew 0.546 ns at `u_merge.state[3]` (sign-off setup +0.208 ns, hold +0.008 ns). Its other checks and its ECO rounds were not run; it is not a clean-checkout run. `runs/r27b_layout.png` is its final database.
 - r28 (`runs/r28_release.rst`, commit `eb2ef8c`, clean checkout, another netlist) moved 25 clock buffers across a macro in the tree stage and routed with 0 violations (setup +0.106 ns extracted). Its routed round cleared the 71 slew pins and the 160 antenna nets but left one hold miss at the fast corner (-0.006 ns, extracted) on a net that the round's hold repair holds for its span, and the judge kept the unrepaired detailed route. Base sign-off: **SIGNOFF FAIL** on antenna, slew (76 pins) and hold (-0.0018 ns, one endpoint at the fast corner); port skew passed at 0.487 ns (limit 0.5 ns), setup +0.112 ns, DRC, LVS, IR drop (0.59%) and the 23 other checks passed. The ECO rounds were stopped in their first round. Since this record's commit the round ends its hold repair with delay cells at the register inputs that it left under its margin (`repair_endpoint_hold`); trial r28d ran that step alone on r28's round candidate: 14 delay cells, 27 nets routed again, extracted hold at the fast corner from -0.006 to +0.096 ns, setup +0.113 ns, 0 slew and capacitance pins (sign-off not run on it; a clean run of the step is next).
+- r29 (`runs/r29_release.rst`, commit `8b0920c`, clean checkout) is the first run whose synthesis repeats: since that commit the tie cells and port buffers are named after the nets that they drive, and eight syntheses gave one netlist (`dc5fc2f7`; before, four gave three). Global routing overflowed in 40 gcells (r28: 128), detailed routing ended with 0 violations, and the routed round was kept: extracted setup +0.091 ns, hold +0.095 ns at the fast corner (12 delay cells at register inputs), antennas 164 to 0, slew pins 126 to 6. Base sign-off: **SIGNOFF FAIL** on `electrical` only, 6 slew pins at 1.081 ns against 1 ns, the loads of `net14181`, whose driver stands below `u_bank1.u_lo` and whose loads lie above it, so that its route goes round the bank; 29 checks passed, among them setup +0.098 ns, hold +0.078 ns (fast), port skew 0.294 ns (limit 0.5 ns), clock-pin slew 37.3 ps, antenna, DRC, LVS (534,711 instances, 65,735 nets) and IR drop (VDD 0.62%, VSS 0.46%). ECO revision: see Status.
 
 The table gives r20b's figures. Where r23 or r25 differ, the Status section says so.
 
@@ -59,7 +60,7 @@ Closed: the specification and interface (`doc/`), the reference model and its ca
 Open, the base revision:
 
 - Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r28 (`eb2ef8c`) failed on the routed round's rejection: the round's hold repair held a long net and left one register input 6 ps short at the fast corner, and its judge, which keeps no round that worsens hold, kept the detailed route with 71 slew pins and 160 antenna nets for that (`runs/r28_release.rst`). The judge weighs each class on its own and does not weigh a cleared class against a new miss; the register-input step since this commit is meant to leave it no such choice. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b, where antenna, slew, hold and setup then passed at sign-off and port skew did not), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
-- Synthesis does not repeat on this machine: of ten syntheses of one commit with equal inputs, five gave r23's netlist and the others three other netlists, differing in the buffering and ties of `u_merge.next_item` (`runs/r25_release.rst`). Each clean run is therefore a new sample of placement and routing. The cause is not found; with address-space randomization off (`setarch -R`) three syntheses still gave two netlists (`runs/r26_release.rst`).
+- Synthesis repeats since `8b0920c`, with one exception left open. Before it, of ten syntheses of one commit with equal inputs five gave r23's netlist and the others three other netlists (`runs/r25_release.rst`), so that each clean run up to r28 placed and routed a new netlist. The netlists differed only in which tie cell or port buffer drove which net; the ties and port buffers are now named after the nets that they drive, and eight syntheses gave one netlist (`runs/r29_release.rst`). The order inside Yosys that varied is not found, and 8,888 ties that drive nets with generated names keep generated names (no variation among them was seen).
 - The committed flow does not reproduce r20b on every machine. The release run r23, from a clean checkout of `0ea73e3` on this machine, gave the same figures as r20 through global routing. Its detailed routing departed in its first pass (28,693 violations against 28,610, at 12 threads on both). Its routed round left 7 slew pins (up to 2.866 ns against 1 ns, slow corner) and one capacitance pin (0.44 pF against 0.30 pF), so sign-off's `electrical` check failed.
   - The pins: `_70195_/A2`, `_70264_/A2` and `_70275_/A2` with their drivers `_70193_` and `place14770`, and `u_clip.window_top[10]` D. The first three are loads of single wires about 280 um long from the merger's region in the centre channel.
   - Cause: the slew at the far end comes from the wire's resistance. The routed round only sizes cells, and placement's and global route's repairs judged these wires with the platform's resistance, which the wire estimates do not correlate with the extraction (`doc/plan.rst`, Wire estimates).
@@ -67,7 +68,7 @@ Open, the base revision:
   - A second routed round of the same kind, run by hand on a copy of r23's build (r23b), resized the drivers and left 3 slew pins, the far ends of the long wires (up to 1.53 ns).
   - Since `55c5a01` the routed round keeps a rerouted net on its last route where the new one is far longer, and puts a repeater at the middle of a long route whose far load still misses its slew limit (`flow/routes.tcl`); on r23's routing this cleared every slew and capacitance miss (r24). Repeaters sized for routed wires ahead of routing are still open: global routing reports 11 to 13 slew misses by its own estimates.
   - r23's setup (+0.074 ns flow), hold, clocks, DRC, LVS, IR drop and antenna checks passed.
-- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns, r27 0.543 ns and r27b 0.546 ns, the last three at `u_merge.state[3]`; r28 read 0.487 ns and passed, with no margin to speak of. Cause: the bank macros block every clock wire that would cross them upright (Metal4 is barred over them, Metal5 runs across, and the specification's top layer is Metal5), so each tree wire whose ends lie on opposite sides of a bank is routed round the bank's end. On r28's tree at global routing the registers with no such crossing on their clock path read at most +0.13 ns against the mean, those with one up to +0.51 ns (`runs/r28_release.rst`); with clock nets allowed on TopMetal1 (a diagnosis only) the same tree's spread fell from 0.76 to 0.33 ns. Since `e85385b` the tree stage moves a buffer at a macro's edge to the side where fewer of its wires cross (trial r27c, `runs/r27c_clock_sides.rst`). Two further changes were tried on r28's tree and not kept (r28a: loads moved to a buffer of the same level on their side; r28b: delay chains on early branches at global routing). Open: a tree that brings the clock into each channel between the banks along the corridors (the west strip, the gap between the bank columns, the east strip).
+- Port skew on `clk`: the sign-off holds the port registers' clock arrivals within 0.5 ns of their mean at the slow corner. r20b read 0.498 ns, r26 0.556 ns, r27 0.543 ns and r27b 0.546 ns, the last three at `u_merge.state[3]`; r28 read 0.487 ns and passed, with no margin to speak of; r29 read 0.294 ns (`u_merge.state[1]`, 404 port registers). Cause: the bank macros block every clock wire that would cross them upright (Metal4 is barred over them, Metal5 runs across, and the specification's top layer is Metal5), so each tree wire whose ends lie on opposite sides of a bank is routed round the bank's end. On r28's tree at global routing the registers with no such crossing on their clock path read at most +0.13 ns against the mean, those with one up to +0.51 ns (`runs/r28_release.rst`); with clock nets allowed on TopMetal1 (a diagnosis only) the same tree's spread fell from 0.76 to 0.33 ns. Since `e85385b` the tree stage moves a buffer at a macro's edge to the side where fewer of its wires cross (trial r27c, `runs/r27c_clock_sides.rst`). Two further changes were tried on r28's tree and not kept (r28a: loads moved to a buffer of the same level on their side; r28b: delay chains on early branches at global routing). On r28's tree, global routing of the clock nets alone put the port registers within +0.16 ns of the mean, against +0.51 ns with every net routed, so the crossings decide where the clock comes late and the congestion round the banks how late (`runs/r29_release.rst`). Open: a tree that brings the clock into each channel between the banks along the corridors (the west strip, the gap between the bank columns, the east strip).
 - The macros' clock arrives about 1.1 ns after the registers' at the slow corner (3.33 against 2.22 ns at `u_bank1.u_hi`), through seven `delaybuf_*_clk` buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs (with the macros' 0.98 ns hold time) and limits the SRAM read paths at 7.2 ns.
 - The clock tree clusters sinks on both sides of a macro; at global routing hold repair started from -0.758 ns on 993 endpoints in r20 (`runs/r20_placement.rst`).
 - Global routing of r20 ended with 117 overflowing gcells at the bank channels' ends (r19: 27); detailed routing resolved them in 8 rounds.
