@@ -71,7 +71,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(BUILD)/5_1_grt.hash: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/common.tcl flow/timing_report.tcl flow/clock_arrivals.tcl $(SDC_FILE) $<,"$$(openroad -version)")
+	$(call stamp,flow/grt.tcl flow/common.tcl flow/timing_report.tcl flow/clock_arrivals.tcl flow/port_clocks.tcl $(SDC_FILE) $<,"$$(openroad -version)")
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.hash
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,5_1_grt)

@@ -131,6 +131,16 @@ export CLOCK_ROUTE_LAYERS := Metal4-Metal5
 # same database read 0.71, 1.59 and 1.81 ns. The limit passes the first
 # spread and stops a single net as late as r26's (1.5 ns)
 export CLOCK_ARRIVAL_LIMIT := 1.0
+# port-path registers of clk whose arrival at global routing lies more than
+# PORT_CLOCK_TARGET (ns) from the mean trade clock pins with a register off
+# the port paths within PORT_CLOCK_DISTANCE (um; then twice and three times
+# it) (flow/port_clocks.tcl). The sign-off's limit is 0.5 ns; r28's tree at
+# global routing put one of 404 port-path registers at +0.520 ns, and the
+# next at +0.2 ns or less. The excluded ports are the clocks, the resets and
+# the scan enables, which reach every flop
+export PORT_CLOCK_TARGET := 0.25
+export PORT_CLOCK_DISTANCE := 40
+export PORT_CLOCK_EXCLUDE := clk ring_clk rst_n ring_rst_n scan_en scan_mode
 export ROUTE_ADJUSTMENT := Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL := sg13g2_antennanp
 export ANTENNA_ITERATIONS := 0

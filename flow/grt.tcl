@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/timing_report.tcl
 source flow/clock_arrivals.tcl
+source flow/port_clocks.tcl
 
 read_db $::env(BUILD)/4_cts.odb
 load_liberty
@@ -49,6 +50,17 @@ load_constraints
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 estimate_parasitics -global_routing
 check_clock_arrivals $tree_arrivals [clock_arrivals] $::env(BUILD)/reports/5_1_grt_clock.rpt
+# port-path registers far from the mean arrival trade leaves with registers
+# nearby (flow/port_clocks.tcl); the two leaf nets are routed again, and the
+# port budgets read again with the new mean
+global_route -start_incremental -allow_congestion
+balance_port_clocks clk slow $::env(PORT_CLOCK_TARGET) $::env(PORT_CLOCK_DISTANCE) \
+  $::env(PORT_CLOCK_EXCLUDE) sg13g2_buf_* $::env(BUILD)/reports/5_1_grt_port_clocks.rpt
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+load_constraints
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+estimate_parasitics -global_routing
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental -allow_congestion
 detailed_placement
