@@ -1,7 +1,11 @@
-# a routed repair round is kept only if its extracted result is no worse
-# than the database that it started from: setup misses at the slow corner
-# (worst and total), hold misses at each corner, and the sum of slew and
-# capacitance misses.
+# a routed repair round is kept if its extracted result is no worse than
+# the database that it started from: setup misses at the slow corner (worst
+# and total), hold misses at each corner, the sum of slew and capacitance
+# misses, and the antenna violations. A round that is worse in some class
+# is still kept if it leaves fewer of these five classes failing than its
+# start: in r28 the round cleared 71 slew pins and 160 antenna nets and
+# left one register input 6 ps short of hold at the fast corner, and the
+# start that was kept for that failed two classes at sign-off, not one.
 # The start's figures are the round's own first lines, read with the
 # start's extracted parasitics; the result's are read here with its own.
 source flow/common.tcl
@@ -14,7 +18,7 @@ set build $::env(BUILD)
 
 proc summary_figures {lines} {
   set names {"setup wns slow" "setup tns slow" "hold wns slow" "hold wns fast"
-    "max slew violations" "max capacitance violations"}
+    "max slew violations" "max capacitance violations" "antenna violations"}
   set figures [dict create]
   foreach line $lines {
     foreach name $names {
@@ -65,6 +69,16 @@ foreach corner {slow fast} {
 set report [open $build/reports/$to.rpt w]
 report_timing_summary $report "$to extracted $::env(PERIOD) ns"
 close $report
+# the candidate's antennas: the round's last line
+set channel [open $build/reports/$candidate.rpt]
+set text [read $channel]
+close $channel
+if {![regexp {detailed route violations \d+, antenna violations (\d+)} $text -> antennas]} {
+  error "judge: no antenna count in $build/reports/$candidate.rpt"
+}
+set report [open $build/reports/$to.rpt a]
+puts $report [format "%-36s %8d" "antenna violations" $antennas]
+close $report
 set channel [open $build/reports/$to.rpt]
 set after [summary_figures [split [read $channel] "\n"]]
 close $channel
@@ -94,13 +108,45 @@ if {$electrical_after > $electrical_before} {
   lappend worse "slew and capacitance violations $electrical_before to $electrical_after"
 }
 
+if {[dict get $after "antenna violations"] > [dict get $before "antenna violations"]} {
+  lappend worse "antenna violations [dict get $before {antenna violations}] to [dict get $after {antenna violations}]"
+}
+
+# the classes that the sign-off would fail
+proc failing_classes {figures} {
+  set classes {}
+  if {[dict get $figures "setup wns slow"] < 0} {
+    lappend classes setup
+  }
+  foreach corner {slow fast} {
+    if {[dict get $figures "hold wns $corner"] < 0} {
+      lappend classes "hold $corner"
+    }
+  }
+  if {[dict get $figures "max slew violations"] + [dict get $figures "max capacitance violations"] > 0} {
+    lappend classes "slew and capacitance"
+  }
+  if {[dict get $figures "antenna violations"] > 0} {
+    lappend classes antenna
+  }
+  return $classes
+}
+set failing_before [failing_classes $before]
+set failing_after [failing_classes $after]
+proc class_list {classes} {
+  return [expr {[llength $classes] ? [join $classes {, }] : "none"}]
+}
+
 set report [open $build/reports/$to.rpt a]
-if {[llength $worse]} {
-  set source $from
-  puts $report "round not kept, worse in: [join $worse {; }]"
-} else {
+if {[llength $worse] == 0} {
   set source $candidate
   puts $report "round kept"
+} elseif {[llength $failing_after] < [llength $failing_before]} {
+  set source $candidate
+  puts $report "round kept, worse in: [join $worse {; }]; failing classes [llength $failing_before] to [llength $failing_after] ([class_list $failing_before] to [class_list $failing_after])"
+} else {
+  set source $from
+  puts $report "round not kept, worse in: [join $worse {; }]; failing classes [llength $failing_before] to [llength $failing_after] ([class_list $failing_before] to [class_list $failing_after])"
 }
 close $report
 file copy -force $build/$source.odb $build/$to.odb

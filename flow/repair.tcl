@@ -27,6 +27,9 @@ foreach corner {slow fast} {
 
 set summary [open $::env(BUILD)/reports/$to.rpt w]
 report_timing_summary $summary "routed $::env(PERIOD) ns"
+# the start's antennas, for the judge (flow/judge.tcl)
+puts $summary [format "%-36s %8d" "antenna violations" \
+  [check_antennas -report_file $::env(BUILD)/reports/${to}_start_antenna.rpt]]
 
 # the state that the rerouting is judged against
 proc net_state {} {
