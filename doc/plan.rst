@@ -963,7 +963,28 @@ specification's top layer rules out and which was run as a diagnosis only,
 narrowed the same tree's spread from 0.76 to 0.33 ns. Open: a tree that
 brings the clock into each channel between macros along a corridor (the
 west strip, the gap between the bank columns, the east strip) instead of
-across a bank. The stage
+across a bank.
+
+Since commit ``c3a24ea`` the global-route stage balances the port-path
+registers of ``clk`` once the clock nets are routed
+(``flow/port_clocks.tcl``): each register on a port path whose arrival at
+the slow corner lies more than ``PORT_CLOCK_TARGET`` (0.25 ns) from the
+mean of the clock's registers trades clock pins with the nearest register
+off the port paths (within ``PORT_CLOCK_DISTANCE``, 40 um, else 80 or
+120 um) that sits on a leaf of the same branch (below the same clock gate,
+or below none) and arrives within 0.20 ns of the mean. Both leaves keep
+their fanout, only the two leaf nets are routed again, and the repairs
+after the step time the traded registers' paths. Port-path registers are
+found through combinational cells from every port except the clocks, the
+resets and the scan enables (404 registers). On r28's tree at global
+routing one of them, ``u_clip.win_shift[0]``, read +0.520 ns over the mean
+and no other more than +0.2 ns; trading it with ``piece_data[97]``,
+20.5 um away, left the port-path registers within -0.085 to +0.226 ns of
+the mean (trial r29a, ``runs/r29_release.rst``). On r29's tree global
+routing put them within -0.059 to +0.197 ns, and the step traded none;
+the detailed route then read up to +0.320 ns (the same scripts, extracted
+parasitics). The step mends single late leaves; the corridor tree above
+would mend the cause. The stage
 reports give the worst clock-pin slew of the registers. The constraints are read again once the tree is
 built, so that the port budgets count from the registers' mean clock
 arrival, and setup and hold are then repaired at both corners with the scan
@@ -1040,7 +1061,16 @@ misses may still get buffers. Each round writes a candidate database, which
 is extracted at both corners and kept only if it has no more misses than
 the round's start: setup at the slow corner (worst and total, within 5 ps,
 counted only where they are negative), hold at either corner (likewise),
-and slew and capacitance misses counted together (``flow/judge.tcl``).
+and slew and capacitance misses counted together, and antenna violations
+(``flow/judge.tcl``). A round that is worse in one of these is still kept
+when it leaves fewer of the five classes (setup, hold at the slow corner,
+hold at the fast corner, slew and capacitance, antennas) failing than its
+start (since commit ``aa4189d``). In r28 the round cleared 71 slew pins and
+160 antenna nets and left one register input 6 ps short of hold at the fast
+corner; the judge of that run kept the start, which then failed the
+sign-off on slew and antennas, and on the same files the new rule keeps the
+candidate (two failing classes to one) and still rejects it against a
+start that fails none.
 Otherwise the round's start goes on unchanged. r20b's round, which cleared
 every hold, slew and capacitance miss and spent 33 ps of setup slack
 (+0.091 to +0.058 ns), was first rejected by a 5 ps tolerance on the setup
