@@ -1068,7 +1068,8 @@ hold at the fast corner, slew and capacitance, antennas) failing than its
 start (since commit ``aa4189d``). In r28 the round cleared 71 slew pins and
 160 antenna nets and left one register input 6 ps short of hold at the fast
 corner; the judge of that run kept the start, which then failed the
-sign-off on slew and antennas, and on the same files the new rule keeps the
+sign-off on slew, antennas and one hold endpoint (-0.0018 ns), and on the
+same files the new rule keeps the
 candidate (two failing classes to one) and still rejects it against a
 start that fails none.
 Otherwise the round's start goes on unchanged. r20b's round, which cleared
