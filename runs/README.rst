@@ -364,7 +364,8 @@ excluded.
      - clean-checkout ``make -j2 signoff`` of ``8b0920c`` (synthesis
        repeats; register-input hold step): routed round kept; base
        **SIGNOFF FAIL** on slew only (6 pins of one net); port skew
-       0.294 ns (``r29_release.rst``)
+       0.294 ns; ECO rounds +0.042 ns at 7.2 ns, ECO **SIGNOFF FAIL**
+       on the same 6 pins (``r29_release.rst``)
      - global route -0.050 ns (6 endpoints); routed -0.073 ns; round
        +0.091 ns; sign-off +0.098 ns
      - 0.000
@@ -443,4 +444,4 @@ routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
 ``r20b_layout.png`` the routed layout of r20b's final database,
 ``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round), ``r28_layout.png`` that of r28's final database and ``r29_layout.png`` that of r29's. ``signoff.csv`` holds the figures of
-whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` rows are r28's, the ``hornet_hex_eco`` rows r26's.
+whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` and ``hornet_hex_eco`` rows are r29's.

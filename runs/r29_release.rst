@@ -254,3 +254,47 @@ So a repeat of the round moves the miss rather than ending it: each net
 that the round routes again is laid among the routed wires, and in the
 congested column gap its new route can come out as long as
 ``net14181``'s. The second round is not in the flow.
+
+ECO revision
+------------
+
+The ECO rounds (``make eco``) ran on r29's base database beside its base
+checks and sign-off. At 7.2 ns the base read -0.014 ns (flow, extracted;
+5 endpoints, total -0.061 ns).
+
+.. list-table:: ECO rounds of r29 (flow, extracted, slow corner, 7.2 ns)
+   :header-rows: 1
+
+   * - Round
+     - Start
+     - After sizing
+     - Nets routed again
+     - Against the base
+   * - 1
+     - -0.014 ns (5 endpoints)
+     - +0.070 ns (estimate)
+     - 5
+     - 0 added, 1 moved, 1 resized
+   * - 2
+     - +0.036 ns
+     - +0.069 ns (estimate)
+     - 2
+     - the same
+   * - 3
+     - +0.034 ns
+     - +0.068 ns (estimate)
+     - 2
+     - the same
+
+The ECO revision's final database read +0.037 ns at 7.2 ns (flow,
+extracted), hold +0.217 ns slow and +0.093 ns fast, and kept the base's 6
+slew pins, which the ECO rounds do not repair. ``signoff run
+signoff/hornet_hex_eco.toml -D build=build/flow/eco -D base=build/flow -j 7
+--record`` gave **SIGNOFF FAIL** on ``electrical`` alone (the same 6 pins,
+1.081 ns); 30 checks passed, among them setup +0.042 ns at 7.2 ns, hold
++0.078 ns (fast), port skew 0.294 ns, frozen (ports, logic, clock tree,
+pins, pin order and outline unchanged; 0 added, 0 removed, 1 resized, 1
+moved, 114 nets routed again), the goal of at most 2% changed
+(0.0015%), DRC, LVS and IR drop (VDD 0.641%) at 72.3 mW. The whole run
+ended at 08:12 UTC, 4 h 53 min after its start. ``runs/signoff.csv`` holds
+both revisions' figures from r29.

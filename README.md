@@ -27,7 +27,7 @@ Two clean-checkout runs of `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` follo
 - r27a (`runs/r27a_clock_layers.rst`, commit `20ebd1a`, clean checkout) stopped at that check, whose limit was then 0.5 ns: with clock nets on Metal4 and Metal5 the 7,729 clock pins' arrivals rose from the tree stage's estimate to global routing's by 0.06 ns at the median and 0.63 ns at most, and by 0.71 and 1.81 ns with Metal2 to Metal5 on the same tree. The limit is 1.0 ns since `77c3c9f`.
 - r27 (`runs/r27_release.rst`, commit `77c3c9f`, clean checkout, another netlist) kept setup through global routing (+0.118 ns at 7.5 ns, against -2.501 ns in r26) with 84 hold buffers there instead of about 1,300, and routed with 0 violations. Its routed round cleared hold and 69 of 72 slew pins, but its hold repair put an `sg13g2_buf_1` on a long routed net on the way from `rast_ready` to `u_bank2.u_hi/B_REN`, judged without its wire, and setup read -0.489 ns once extracted; the judge kept the unrepaired detailed route. Base sign-off, stopped after 23 minutes with DRC and LVS still running: **SIGNOFF FAIL** on antenna (156 nets), slew (77 pins), hold (-0.118 ns fast, 3 endpoints) and port skew (0.543 ns, `u_merge.state[3]`, as in r26); setup and the other checks that ended passed. The ECO revision was not run to the end. Since `45a9ea2` the round's hold repair may not buffer a net whose pins span more than 200 um. Trial r27b reran the round of `45a9ea2` on r27's detailed route: the round was kept (flow, extracted: setup +0.191 ns, hold +0.018 ns fast, 0 slew and capacitance pins, antennas repaired), and `signoff run --only antenna,parasitics,slack,clocks,electrical,routing` on its final database passed all but `clocks`: port skew 0.546 ns at `u_merge.state[3]` (sign-off setup +0.208 ns, hold +0.008 ns). Its other checks and its ECO rounds were not run; it is not a clean-checkout run. `runs/r27b_layout.png` is its final database.
 - r28 (`runs/r28_release.rst`, commit `eb2ef8c`, clean checkout, another netlist) moved 25 clock buffers across a macro in the tree stage and routed with 0 violations (setup +0.106 ns extracted). Its routed round cleared the 71 slew pins and the 160 antenna nets but left one hold miss at the fast corner (-0.006 ns, extracted) on a net that the round's hold repair holds for its span, and the judge kept the unrepaired detailed route. Base sign-off: **SIGNOFF FAIL** on antenna, slew (76 pins) and hold (-0.0018 ns, one endpoint at the fast corner); port skew passed at 0.487 ns (limit 0.5 ns), setup +0.112 ns, DRC, LVS, IR drop (0.59%) and the 23 other checks passed. The ECO rounds were stopped in their first round. Since this record's commit the round ends its hold repair with delay cells at the register inputs that it left under its margin (`repair_endpoint_hold`); trial r28d ran that step alone on r28's round candidate: 14 delay cells, 27 nets routed again, extracted hold at the fast corner from -0.006 to +0.096 ns, setup +0.113 ns, 0 slew and capacitance pins (sign-off not run on it; a clean run of the step is next).
-- r29 (`runs/r29_release.rst`, commit `8b0920c`, clean checkout) is the first run whose synthesis repeats: since that commit the tie cells and port buffers are named after the nets that they drive, and eight syntheses gave one netlist (`dc5fc2f7`; before, four gave three). Global routing overflowed in 40 gcells (r28: 128), detailed routing ended with 0 violations, and the routed round was kept: extracted setup +0.091 ns, hold +0.095 ns at the fast corner (12 delay cells at register inputs), antennas 164 to 0, slew pins 126 to 6. Base sign-off: **SIGNOFF FAIL** on `electrical` only, 6 slew pins at 1.081 ns against 1 ns, the loads of `net14181`, whose driver stands below `u_bank1.u_lo` and whose loads lie above it, so that its route goes round the bank; 29 checks passed, among them setup +0.098 ns, hold +0.078 ns (fast), port skew 0.294 ns (limit 0.5 ns), clock-pin slew 37.3 ps, antenna, DRC, LVS (534,711 instances, 65,735 nets) and IR drop (VDD 0.62%, VSS 0.46%). ECO revision: see Status.
+- r29 (`runs/r29_release.rst`, commit `8b0920c`, clean checkout) is the first run whose synthesis repeats: since that commit the tie cells and port buffers are named after the nets that they drive, and eight syntheses gave one netlist (`dc5fc2f7`; before, four gave three). Global routing overflowed in 40 gcells (r28: 128), detailed routing ended with 0 violations, and the routed round was kept: extracted setup +0.091 ns, hold +0.095 ns at the fast corner (12 delay cells at register inputs), antennas 164 to 0, slew pins 126 to 6. Base sign-off: **SIGNOFF FAIL** on `electrical` only, 6 slew pins at 1.081 ns against 1 ns, the loads of `net14181`, whose driver stands below `u_bank1.u_lo` and whose loads lie above it, so that its route goes round the bank; 29 checks passed, among them setup +0.098 ns, hold +0.078 ns (fast), port skew 0.294 ns (limit 0.5 ns), clock-pin slew 37.3 ps, antenna, DRC, LVS (534,711 instances, 65,735 nets) and IR drop (VDD 0.62%, VSS 0.46%). ECO revision: three ECO rounds took 7.2 ns from -0.014 to +0.037 ns (flow, extracted; 0 added, 1 moved, 1 resized) and kept the base's 6 slew pins; its sign-off gave **SIGNOFF FAIL** on `electrical` alone (setup +0.042 ns at 7.2 ns, hold +0.078 ns, frozen and the 2% goal passed at 0.0015%, 30 checks passed). The whole run took 4 h 53 min; `runs/signoff.csv` holds both revisions' figures from it.
 
 The table gives r20b's figures. Where r23 or r25 differ, the Status section says so.
 
@@ -59,7 +59,9 @@ Closed: the specification and interface (`doc/`), the reference model and its ca
 
 Open, the base revision:
 
-- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r28 (`eb2ef8c`) failed on the routed round's rejection: the round's hold repair held a long net and left one register input 6 ps short at the fast corner, and its judge, which keeps no round that worsens hold, kept the detailed route with 71 slew pins and 160 antenna nets for that (`runs/r28_release.rst`). The judge weighs each class on its own and does not weigh a cleared class against a new miss; the register-input step since this commit is meant to leave it no such choice. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b, where antenna, slew, hold and setup then passed at sign-off and port skew did not), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
+- Release runs from a clean checkout have not yet given SIGNOFF PASS on this kind of machine. r29 (`8b0920c`) failed on 6 slew pins alone (1.081 ns against 1 ns), the loads of `net14181`: its driver, a placement repeater, stands below `u_bank1.u_lo` and seven of its eight loads above it, and its route runs 2,487 um through the east strip instead of about 450 um round the bank's near end, where the column gap is full (`runs/r29_release.rst`). A second routed round of the same kind (trial r29b) cleared those pins and made nine new ones on nets that it routed again, and was not kept; it is not in the flow. Open: repeaters and drivers placed on the side of a bank where their loads lie, and room for vertical routes in the column gap, ahead of routing.
+- Since r29 the flow has two changes that no full run has yet used: the global-route stage trades the clock pins of a port-path register more than 0.25 ns from the mean with a nearby register off the port paths (`flow/port_clocks.tcl`, `c3a24ea`; on r28's tree one trade took the latest port register from +0.520 to +0.171 ns, on r29's tree none was needed), and the routed round's judge counts antennas and keeps a round that leaves fewer of five classes failing (`aa4189d`; on r28's files it keeps the round that r28's judge set aside). CI passes on the head that holds them.
+- r28 (`eb2ef8c`) failed on the routed round's rejection: the round's hold repair held a long net and left one register input 6 ps short at the fast corner, and its judge, which keeps no round that worsens hold, kept the detailed route with 71 slew pins and 160 antenna nets for that (`runs/r28_release.rst`). The judge weighs each class on its own and does not weigh a cleared class against a new miss; the register-input step since this commit is meant to leave it no such choice. r27 (`77c3c9f`) failed on the routed round's rejection and on port skew (above; `runs/r27_release.rst`); the round's fix (`45a9ea2`) has been tried on r27's routed database only (r27b, where antenna, slew, hold and setup then passed at sign-off and port skew did not), and no clean run of it has been made. r26 (`88b6f9a`) failed on setup, slew and port skew after hold repair at global routing acted on a clock net's estimate (above; `runs/r26_release.rst`). Before r26: r25 (`55c5a01`) failed on one slew pin, an SRAM input at the end of a net that the routed round's legalization had moved by 2.4 um and rerouted (524 to 587 um), and on the pin view (below). Since `78bf17c` the routed round holds unchanged cells during legalization, as the ECO rounds do; on r25's routed database the same repairs then routed 693 nets again instead of 1,591 (trial r25b, stopped before its extraction).
 - Synthesis repeats since `8b0920c`, with one exception left open. Before it, of ten syntheses of one commit with equal inputs five gave r23's netlist and the others three other netlists (`runs/r25_release.rst`), so that each clean run up to r28 placed and routed a new netlist. The netlists differed only in which tie cell or port buffer drove which net; the ties and port buffers are now named after the nets that they drive, and eight syntheses gave one netlist (`runs/r29_release.rst`). The order inside Yosys that varied is not found, and 8,888 ties that drive nets with generated names keep generated names (no variation among them was seen).
 - The committed flow does not reproduce r20b on every machine. The release run r23, from a clean checkout of `0ea73e3` on this machine, gave the same figures as r20 through global routing. Its detailed routing departed in its first pass (28,693 violations against 28,610, at 12 threads on both). Its routed round left 7 slew pins (up to 2.866 ns against 1 ns, slow corner) and one capacitance pin (0.44 pF against 0.30 pF), so sign-off's `electrical` check failed.
   - The pins: `_70195_/A2`, `_70264_/A2` and `_70275_/A2` with their drivers `_70193_` and `place14770`, and `u_clip.window_top[10]` D. The first three are loads of single wires about 280 um long from the merger's region in the centre channel.
@@ -81,22 +83,24 @@ Open, the base revision:
 The ECO revision is signed off (SIGNOFF PASS at 7.2 ns, `runs/eco_r20b.rst`).
 
 - The rounds as run: round 1 resized 5 cells for setup and gave the kit's `sg13g2_sdfbbp_1`, whose setup time is about 0.11 ns shorter, to the five merger registers that capture a bank's read data straight from the macro (`flow/capture_flops.tcl`); rounds 2 and 3 changed nothing. Sizing alone (attempt 1) had left -0.058 ns, because the worst paths hold no cell between the macro's output and the register, and the macro clock's 1.1 ns lateness (above) is frozen with the tree.
-- Open: the release run r23 rebuilt the ECO rounds on its own base database (`runs/r23_release.rst`): its three ECO rounds reached +0.054 ns at 7.2 ns (flow, extracted; 0 added, 2 moved, 9 resized against the base) and kept the base's slew and capacitance misses, which the rounds do not repair; its sign-off gave **SIGNOFF FAIL** on `electrical` only (setup +0.036 ns, hold +0.045 ns, 0.0030% of instances changed). r22 rebuilt the ECO rounds byte for byte but has no ECO verdict.
+- Open: the release run r29 rebuilt the ECO rounds on its own base database (`runs/r29_release.rst`): +0.037 ns at 7.2 ns (flow), sign-off **SIGNOFF FAIL** on `electrical` alone, the base's 6 slew pins, which the ECO rounds do not repair (setup +0.042 ns, hold +0.078 ns, 0.0015% of instances changed).
+- The release run r23 rebuilt the ECO rounds on its own base database (`runs/r23_release.rst`): its three ECO rounds reached +0.054 ns at 7.2 ns (flow, extracted; 0 added, 2 moved, 9 resized against the base) and kept the base's slew and capacitance misses, which the rounds do not repair; its sign-off gave **SIGNOFF FAIL** on `electrical` only (setup +0.036 ns, hold +0.045 ns, 0.0030% of instances changed). r22 rebuilt the ECO rounds byte for byte but has no ECO verdict.
 
 | ECO round | Base | Paths taken on | Resized | Added | Moved | Nets rerouted | Setup at 7.2 ns, slow (flow) | Hold slow / fast (flow) | Budget used |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | 1 (`eco_r1.rst`) | r19 | the stack's read data across the die | 3 | 0 | 2 | | -0.445 ns before; -0.430 ns at sign-off after | +0.117 / +0.100 ns | 2 of 1,302 |
 | 1 (`eco_r20b.rst`) | r20b | the merger's capture registers of bank read data | 10 | 0 | 1 | 37 | -0.058 to +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
 | 2, 3 (`eco_r20b.rst`) | r20b | one endpoint inside the 0.05 ns margin; nothing changed | 0 | 0 | 0 | 0 | +0.049 ns | +0.170 / +0.086 ns | 1 of 1,321 |
+| 1 to 3 (`r29_release.rst`) | r29 | the `rast_ready` paths that missed (5 endpoints, round 1), then endpoints inside the 0.05 ns margin | 1 | 0 | 1 | 9 (sign-off: 114 against the base) | -0.014 to +0.037 ns (sign-off +0.042 ns) | +0.217 / +0.093 ns | 1 moved, 0.0015% |
 | 1 to 3 (`r23_release.rst`) | r23 | the capture registers (round 1), then one endpoint inside the 0.05 ns margin in each of rounds 2 and 3 | 9 | 0 | 2 | 190 | -0.049 to +0.054 ns (sign-off +0.036 ns) | +0.171 / +0.082 ns | 2 moved, 0.0030% |
 
 Release:
 
-- Release 1.0 is not marked. r22, a clean-checkout `make signoff` of `7c0ee31`, rebuilt r20b and its ECO rounds byte for byte and gave SIGNOFF PASS for the base revision. Its machine was shut down during the ECO sign-off, and its build was lost. r23, a clean-checkout run of `0ea73e3` on this machine, reached the end of its base sign-off in about 4 h 20 min and failed it on slew (above). r25, a clean-checkout run of `55c5a01`, failed its base sign-off on one slew pin and the pin view, and its machine was shut down during the ECO rounds. r26, a clean-checkout run of `88b6f9a` with those fixes, failed both sign-offs on the clock-net estimate at global routing (`runs/r26_release.rst`). r27, a clean-checkout run of `77c3c9f` with that fixed, failed its base sign-off on the routed round's rejection and on port skew (`runs/r27_release.rst`). r28, a clean-checkout run of `eb2ef8c`, failed its base sign-off on the routed round's rejection (antenna, slew, one hold endpoint), with port skew passing at 0.487 ns (`runs/r28_release.rst`). A clean run of a commit with both fixed, passing both sign-offs, is what release 1.0 needs.
+- Release 1.0 is not marked. r22, a clean-checkout `make signoff` of `7c0ee31`, rebuilt r20b and its ECO rounds byte for byte and gave SIGNOFF PASS for the base revision. Its machine was shut down during the ECO sign-off, and its build was lost. r23, a clean-checkout run of `0ea73e3` on this machine, reached the end of its base sign-off in about 4 h 20 min and failed it on slew (above). r25, a clean-checkout run of `55c5a01`, failed its base sign-off on one slew pin and the pin view, and its machine was shut down during the ECO rounds. r26, a clean-checkout run of `88b6f9a` with those fixes, failed both sign-offs on the clock-net estimate at global routing (`runs/r26_release.rst`). r27, a clean-checkout run of `77c3c9f` with that fixed, failed its base sign-off on the routed round's rejection and on port skew (`runs/r27_release.rst`). r28, a clean-checkout run of `eb2ef8c`, failed its base sign-off on the routed round's rejection (antenna, slew, one hold endpoint), with port skew passing at 0.487 ns (`runs/r28_release.rst`). r29, a clean-checkout run of `8b0920c`, failed its base sign-off on 6 slew pins of one net only (`runs/r29_release.rst`). A clean run passing both sign-offs is what release 1.0 needs.
 
 Open, both:
 
-- DRC runs the kit's main decks only. The extra (maximum) rule decks are left out (`[decks] extra_rules = false`), as a release run leaves them out above 10,000 cells: they run flat on one thread, and in r15's run two of the six (`extra0`, 181 rules, and `extra4`, the latch-up rules LU.c and LU.c1) had not ended after 135 minutes, while the other four found no violation. The kit's density rules are not run (`[decks] density` is not set), and the layout has no metal fill.
+- DRC runs the kit's main decks only. The extra (maximum) rule decks are left out (`[decks] extra_rules = false`), as a release run leaves them out above 10,000 cells: they run flat on one thread, and in r15's run two of the six (`extra0`, 181 rules, and `extra4`, the latch-up rules LU.c and LU.c1) had not ended after 135 minutes, while the other four found no violation. The kit's density rules are not run (`[decks] density` is not set), and the layout has no metal fill. A stricter copy of the kit's antenna deck (diodes give no relaxed limit; a net counts as protected only with a diode of more than 0.16 um2) was run by hand once, on r29's GDS: 0 violations (`runs/r29_release.rst`); it is not part of `make signoff`.
 - The block has about twice the specification's 32,000 placed cells. Logic and flops alone are 43,063 at `BANDS` = 8, the lowest accepted value, and 8,911 ties hold the reset pins of flops without a reset and the macros' unused inputs. Sharing one tie among up to eight pins would remove about 7,900 cells; that is area recovery for a later revision (`doc/plan.rst`, Size).
 - The Liberty views' port timing holds `set_max_delay -ignore_clock_latency` only without that option, so a chip that bounds `rst_n` or `ring_rst_n` with it against the views reads the reset synchronizers' clock latency as extra slack (`doc/integration.rst`).
 - The four-state reset simulation runs on netlists only, because Icarus 13 cannot build the RTL (`doc/verification.rst`).
