@@ -146,8 +146,8 @@ with the step, on 4 threads:
 - after the incremental route of the two leaf nets: -0.085 to +0.226 ns,
   ``u_clip.win_shift[0]`` at +0.171 ns and ``piece_data[97]`` at +0.520 ns.
 
-The same step in the global-route stage of a copy of r29's build (the
-branch's ``make build/flow/5_1_grt.odb`` on r29's tree stage) read the
+The same step in the global-route stage of a copy of r29's build (``make
+build/flow/5_1_grt.odb`` of ``c3a24ea`` on r29's tree stage) read the
 port-path registers within -0.059 to +0.197 ns of the mean (2.515 ns) and
 traded none; the stage was stopped there, since it would then equal r29's.
 r29's own late registers (+0.320 ns extracted) came late only after
@@ -234,8 +234,8 @@ database only.
 Trial r29b: a second routed round
 ---------------------------------
 
-A second round of the same kind, started from r29's kept round (the
-branch's ``flow/repair.tcl``, extraction and judge of ``aa4189d``, run by
+A second round of the same kind, started from r29's kept round (``flow/repair.tcl``,
+extraction and judge of ``aa4189d``, run by
 a trial script in a build folder of its own on 6 threads, the router on
 8), found the six pins and gave ``net14181`` a repeater: its route runs
 2,487 um, from below ``u_bank1.u_lo`` east through the channel to the
