@@ -32,7 +32,8 @@ module hx_ring
     NODE_RESPOND,
     NODE_SEND_LOW,
     NODE_SEND_HIGH,
-    NODE_SEND_GAP
+    NODE_SEND_GAP,
+    NODE_COMMIT
   } node_state_t;
 
   typedef enum logic [1:0] {
@@ -112,7 +113,8 @@ module hx_ring
   assign in_op = ring_in_data[15:14];
   assign in_hops = ring_in_data[13:8];
   assign in_request = in_op == OP_READ || in_op == OP_WRITE;
-  assign sending = node_state == NODE_SEND_LOW || node_state == NODE_SEND_HIGH || node_state == NODE_SEND_GAP;
+  assign sending = node_state == NODE_COMMIT || node_state == NODE_SEND_LOW || node_state == NODE_SEND_HIGH
+                   || node_state == NODE_SEND_GAP;
 
   always_comb begin
     header_mode = RUN_PASS;
@@ -144,9 +146,11 @@ module hx_ring
   assign take_done = ring_in_valid && beat_mode == RUN_TAKE && beat_index == 2'd2;
   assign issue = node_state == NODE_PENDING && ready_sync && !request && !acknowledge_sync;
   assign complete = node_state == NODE_ACTIVE && acknowledge_sync;
-  // the response waits for a cycle with no beat in or out, to keep a gap
-  // before it and to cut no run passing through
-  assign send_start = node_state == NODE_RESPOND && !ring_out_valid && !ring_in_valid;
+  // the header needs an idle output cycle before it and no beat arriving with
+  // it. A cycle with no beat arriving while the last beat of a run leaves
+  // commits the node, so that runs one idle cycle apart cannot hold it off.
+  assign send_start = (node_state == NODE_RESPOND && !ring_in_valid && !ring_out_valid)
+                      || node_state == NODE_COMMIT;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -173,7 +177,12 @@ module hx_ring
         NODE_RESPOND: begin
           if (send_start) begin
             node_state <= NODE_SEND_LOW;
+          end else if (!ring_in_valid) begin
+            node_state <= NODE_COMMIT;
           end
+        end
+        NODE_COMMIT: begin
+          node_state <= NODE_SEND_LOW;
         end
         NODE_SEND_LOW: begin
           node_state <= NODE_SEND_HIGH;
