@@ -115,9 +115,10 @@ First review
      - The cell ceiling of 64,000 lets synthesis hold 96,000 logic cells
        before the size check fails.
      - minor
-     - Kept, because synthesis settings alone move the count by half; the
-       planned size is held by the count at first synthesis and the choice
-       of ``BANDS``.
+     - The planned size is the specification's 32,000 cells, so the size
+       check holds synthesis to 48,000 logic cells and flops, buffers and
+       ties aside. The count at first synthesis and the choice of ``BANDS``
+       keep it there.
      - ``runs/bands.rst``
    * - R11
      - About 2,440 tie cells for the macros' unused pins and about 1,000

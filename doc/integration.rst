@@ -78,7 +78,8 @@ filter such beats.
 
 The database of a channel lies in one 128 MiB region selected by
 ``DB_BASE[31:27]``. The fetch reads up to 256 bytes past the last word that
-it uses, so every address up to 256 bytes beyond the end of a list must answer
+it uses, and past the word after an error, so every address up to 264 bytes
+beyond the end of a list must answer
 (with data or an error response). Error responses to words that are never
 used are ignored.
 

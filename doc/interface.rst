@@ -181,7 +181,9 @@ Coordinates
 
 Database and window coordinates are 24-bit two's-complement integers in
 database units. Sums that leave the 24-bit range wrap modulo 2\ :sup:`24`; a
-database that needs them is outside this revision's range. Cell-local
+database that needs them is outside this revision's range. The command
+check's ``x1 - x0`` and the sum ``y0 + BANDS·H`` in ``ye`` are exact and do
+not wrap. Cell-local
 coordinates in a trapezoid record are 16-bit two's-complement integers.
 
 An orientation is a 3-bit code ``{swap, flip_x, flip_y}``. It maps a point
@@ -230,6 +232,8 @@ Command
 -------
 
 A command is accepted in a cycle with ``cmd_valid`` and ``cmd_ready`` high.
+Before then ``cmd_valid`` may fall and ``cmd_data`` may change; the command of
+the accept cycle is taken.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +483,8 @@ each unit in y.
      - ``dr``
      - Right side slope, coded as ``dl``
 
-Slope code 2'b10 is reserved and read as vertical. A trapezoid with ``h = 0``
+Slope code 2'b10 is reserved, read as vertical and sent to the rasterizer as
+2'b00. A trapezoid with ``h = 0``
 has no area and gives no piece.
 
 A trapezoid in the vertical slicing is stored with x and y exchanged: the
@@ -513,7 +518,8 @@ same trapezoid. A root that is a leaf (``root_leaf``) is walked the same way
 at level 0.
 
 The walk stops early on an error, and the window ends with the flags gathered
-so far. Pieces already produced are still sent.
+so far. Every piece of the trapezoids before the error is still sent, and a
+bad trapezoid word gives no piece.
 
 Pieces
 ~~~~~~
@@ -635,10 +641,11 @@ order.
 
 ``axi_rready`` is high whenever the core is out of reset. The fetch reads
 ahead of the walker: it continues a stream of consecutive words and may read
-up to 32 words (256 bytes) beyond the last word that the walker uses. Each
-time the walker needs a word that is not the next in the stream (a child that
-does not follow its parent, a slicing list, a return), the fetch starts a new
-stream at that word; data of the old stream that is still on its way is
+up to 32 words (256 bytes) beyond the last word that the walker uses. When an
+error stops the walk, the word after the one that stopped it counts as used.
+Each time the walker needs a word that is not the next in the stream (the
+root of a window, a child that does not follow its parent, a slicing list, a
+return), the fetch starts a new stream at that word; data of the old stream that is still on its way is
 discarded. Responses to words that are discarded or never used are ignored.
 An OKAY or EXOKAY response is good; SLVERR and DECERR mark the word as bad.
 
@@ -683,8 +690,12 @@ this node with fewer than three beats is discarded; beats past the third are
 ignored.
 
 The ring's controller keeps one request outstanding at a time. A request for
-this node that arrives while its previous access is still in progress is
-discarded, and a beat that arrives while the node sends its response is lost.
+this node that arrives before the node has sent the response to its previous
+request is discarded. The node sends its response once the access is complete
+and no run is being passed on. Its header follows at least one idle output
+cycle and leaves at most two cycles after the last beat of the run being
+passed on. A run whose first beat arrives in the cycle before the header
+leaves, or while the response is sent, is discarded whole.
 
 Registers
 ~~~~~~~~~
@@ -764,9 +775,11 @@ Windows in flight are lost: no further transfer of them is sent. Bursts
 outstanding at the reset are not expected back (see `AXI4 read port`_).
 
 After release the core ignores ring requests for 16 cycles, and then tells
-the ring node that it is ready. The ring node answers each request that
-arrives while the core is in reset, or before the node has seen the core
-ready, at once with an error response, and does not pass it to the core.
+the ring node that it is ready. The ring node answers each request whose third beat arrives while the
+core is in reset, or before the node has seen the core ready, with an error
+response, and does not pass it to the core. When no run is being passed on,
+the error response's header leaves three ``ring_clk`` cycles after the
+request's third beat arrives.
 
 A request that the node had already passed to the core when ``rst_n``
 asserted ends with an error response, or, if the core had acknowledged it

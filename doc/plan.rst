@@ -709,8 +709,12 @@ those was seen.
 Size
 ----
 
-The specification asks for about 32,000 standard cells as placed. With
-``BANDS`` = 8, the lowest accepted value, the block has about twice that:
+The specification asks for about 32,000 standard cells as placed, and the
+sign-off's limits take that as the planned size. The size check allows 1.5
+times as many logic cells and flops at synthesis, buffers and ties aside,
+which is 48,000. The netlist of ``d17a83c`` has 43,007 (52,014 cells in all),
+so it passes. As placed, with ``BANDS`` = 8, the lowest accepted value, the
+block has about twice the specification's count:
 
 .. list-table::
    :header-rows: 1

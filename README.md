@@ -38,7 +38,7 @@ The table gives r20b's figures. Where r23 or r25 differ, the Status section says
 | `rast_ready` to bank `B_REN` | 65% input delay | +0.360 ns (flow); every `rast_ready` path +0.058 ns | | r20b |
 | Clock-pin slew | 150 ps at the typical corner | sign-off passes: 43.96 ps at typical; port skew 0.498 ns on `clk` at the slow corner (limit 0.5 ns) | the base's tree, frozen: 43.96 ps, port skew 0.497 ns | r20b |
 | Slew and capacitance | Liberty and SDC limits | sign-off passes, 0 pins over at every corner (worst slew 0.998 ns against 1 ns); flow 0 | sign-off passes, 0 pins over | r20b |
-| Cells | about 32,000 standard cells as placed | 66,064 placed cells on the final database (`make check-floorplan`); 52,070 at synthesis, within the sign-off's size check (`doc/plan.rst`, Size; r19's breakdown there) | the base count plus the ECO's changes | r20b |
+| Cells | about 32,000 standard cells as placed; the size check allows 48,000 logic cells and flops at synthesis, buffers and ties aside | 66,064 placed cells on the final database (`make check-floorplan`), about twice the specification's, listed as a miss; synthesis of `d17a83c`: 43,007 logic cells and flops, 52,014 cells in all, size check passes (`doc/plan.rst`, Size) | the base count plus the ECO's changes | r20b; synthesis `d17a83c` |
 | Outline | die 3:2 (aspect 1.497 to 1.503, at most 3,778,100 um2), 52% utilization | die 2376.00 x 1583.82 um, aspect 1.5002, 3,763,156 um2; core 2353.92 x 1568.70 um; 52.94% on the final database | the same | r20b, `5fcadb7` |
 | Scan chains | at most 512 flops, one clock each | 16 of 475 or 476 (`clk`), one of 97 (`ring_clk`) | the same | r20b |
 | Global-route overflow | none before detailed routing | 117 gcells at the bank channels' ends (r20); detailed routing was started with them and ended clean (`runs/r20_placement.rst`) | | r20 |
