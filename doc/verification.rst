@@ -349,6 +349,16 @@ Register checks
        ``DB_BASE``. The write is answered with its own address and takes
        effect. The read is either discarded or answered with ``ID``, the
        answered ones follow all the discarded ones, and both kinds occur.
+   * - Response among runs
+     - A read of ``ID`` is followed from one idle cycle later by 60 runs of
+       one beat, 30 of three or 20 of five, each followed by exactly one
+       idle cycle. The response carries ``ID`` and leaves within 20 cycles
+       of the request, two cycles after an idle input cycle that is no
+       later than the first one after the access ends (the idle-ring
+       latency less one, plus one cycle for the clock crossing). Runs whose
+       first beat arrives from that idle cycle to the gap after the
+       response are missing from the output whole, and every other run
+       leaves one cycle after it arrives, unchanged.
 
 Reset checks
 ~~~~~~~~~~~~
@@ -450,6 +460,15 @@ and each rate is rounded down to a whole percent.
 A figure whose events are not seen fails the run, and so does a rate below
 95 % or a ``band_latency_cycles`` above 6, the bounds of the goals in
 ``signoff/hornet_hex.limits.toml``.
+
+The check of the response among runs has gaps. With its cycle of slack, a
+response one idle cycle late passes among runs of one and of three beats,
+and only runs of five beats catch it. Runs one idle cycle apart never start
+in the gap cycle after the response, so whether a run that starts there is
+discarded is not seen. On an idle ring the header follows the quiet cycle
+at once, and only its data is checked there, not its delay. The limit of 20
+cycles suits a core clock near 7.5 ns, since a read answered in 17 cycles
+was seen at 33.3 ns in a trial.
 
 Limits
 ------

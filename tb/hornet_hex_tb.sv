@@ -904,6 +904,13 @@ module hornet_hex_tb;
     $display("a read after a write for this node is answered from %0d idle cycles on", handled_first);
     write_base(32'h0);
 
+    // a read answered between runs one idle cycle apart
+    u_ring.read_amid_runs(ADDRESS_ID, ID_EXPECTED, 1, 60);
+    u_ring.read_amid_runs(ADDRESS_ID, ID_EXPECTED, 3, 30);
+    u_ring.read_amid_runs(ADDRESS_ID, ID_EXPECTED, 5, 20);
+    u_ring.expect_silence(10, "reads among other runs");
+    u_ring.check(ADDRESS_ID, ID_EXPECTED, "ID after reads among other runs");
+
     // STATUS while windows walk and wait
     u_axi.hold = 1'b1;
     u_sink.ready_low();

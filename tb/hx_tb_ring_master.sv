@@ -10,6 +10,8 @@ module hx_tb_ring_master (
 
   localparam int MAX_BEATS = 8;
   localparam int RESPONSE_TIMEOUT = 200;
+  localparam int ANSWER_LIMIT = 20;
+  localparam int COMPLETION_SLACK = 1;
   localparam real DRIVE_DELAY_NS = 1.0;
   localparam logic [1:0] OP_READ = 2'b01;
   localparam logic [1:0] OP_WRITE = 2'b10;
@@ -191,6 +193,141 @@ module hx_tb_ring_master (
     read(address, data);
     if (data !== expected)
       fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  function automatic bit quiet_at(input run_t runs [$], input longint cycle);
+    foreach (runs[i])
+      if (cycle >= runs[i].start && cycle < runs[i].start + runs[i].length)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a read for this node followed by COUNT runs of LENGTH beats for other nodes, one idle cycle apart
+  task automatic read_amid_runs(input logic [7:0] address, input logic [31:0] expected,
+                                input int length, input int count);
+    logic [MAX_BEATS*16-1:0] request_beats;
+    longint request;
+    longint quiet_delay;
+    longint commit;
+    longint deadline;
+    run_t sent [$];
+    run_t seen [$];
+    run_t run;
+    run_t answer;
+    bit passed [];
+    bit matched;
+    bit received;
+    bit error;
+    logic [31:0] data;
+    int answers;
+    int dropped;
+    int waited;
+
+    request_beats = {16'h0000, 16'h0000, header(OP_READ, 6'd0, address)};
+    if (responses.size() > 0)
+      fail($sformatf("ring output %h before a read among runs of %0d beats", responses[0].beats, length));
+    responses.delete();
+
+    // latency with an idle ring
+    send_run(request_beats, 3);
+    request = first_sent_cycle;
+    waited = 0;
+    while (responses.size() == 0 && waited < RESPONSE_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    quiet_delay = responses.size() > 0 ? responses[0].start - request : longint'(ANSWER_LIMIT);
+    receive(address, received, error, data);
+    if (received && (error || data != expected))
+      fail($sformatf("read of %h on an idle ring answered %s with %h", address, error ? "an error" : "normally", data));
+    idle(4);
+
+    // the same read with runs for other nodes right behind it
+    send_run(request_beats, 3);
+    request = first_sent_cycle;
+    for (int i = 0; i < count; i++) begin
+      run = '0;
+      run.length = length;
+      run.beats[15:0] = {2'b00, 6'(length), 8'(i)};
+      for (int beat = 1; beat < length; beat++)
+        run.beats[16*beat +: 16] = {8'(i), 4'(length), 4'(beat)};
+      send_run(run.beats, length);
+      run.start = first_sent_cycle;
+      sent.push_back(run);
+    end
+    idle(ANSWER_LIMIT);
+    if (incoming_active)
+      fail($sformatf("ring output still running %0d cycles after runs of %0d beats", ANSWER_LIMIT, length));
+    seen = responses;
+    responses.delete();
+
+    // passed runs and the response
+    passed = new[sent.size()];
+    answers = 0;
+    answer = '0;
+    foreach (seen[j]) begin
+      matched = 1'b0;
+      if (seen[j].beats[15:14] == OP_RESPONSE) begin
+        if (answers == 0) begin
+          matched = 1'b1;
+          answer = seen[j];
+        end
+        answers++;
+      end else begin
+        foreach (sent[i]) begin
+          if (seen[j].start == sent[i].start + 1) begin
+            matched = 1'b1;
+            passed[i] = 1'b1;
+            if (seen[j].length != sent[i].length || seen[j].beats != sent[i].beats)
+              fail($sformatf("run sent in cycle %0d passed on as %0d beats %h, expected %0d beats %h",
+                             sent[i].start, seen[j].length, seen[j].beats, sent[i].length, sent[i].beats));
+          end
+        end
+      end
+      if (!matched)
+        fail($sformatf("unexpected ring output of %0d beats %h in cycle %0d among runs of %0d beats",
+                       seen[j].length, seen[j].beats, seen[j].start, length));
+    end
+
+    // a beat next to the response would join it to a passed run, so run bounds alone show the idle cycles
+    if (answers == 0) begin
+      fail($sformatf("no response to a read among runs of %0d beats", length));
+      return;
+    end
+    if (answer.length != 3 || answer.beats[15:0] != header(OP_RESPONSE, 6'd0, address) ||
+        {answer.beats[47:32], answer.beats[31:16]} != expected)
+      fail($sformatf("read among runs of %0d beats answered with %0d beats %h, expected data %h",
+                     length, answer.length, answer.beats, expected));
+    if (answer.start - request > ANSWER_LIMIT)
+      fail($sformatf("read among runs of %0d beats answered %0d cycles after its request, limit %0d",
+                     length, answer.start - request, ANSWER_LIMIT));
+
+    // the node commits in the first idle input cycle after its access ends. On an idle ring the access
+    // has ended by the cycle before the header; one more cycle allows for the clock crossing.
+    commit = answer.start - 2;
+    deadline = request + quiet_delay - 1 + COMPLETION_SLACK;
+    while (!quiet_at(sent, deadline))
+      deadline++;
+    if (commit < request + 3 || !quiet_at(sent, commit))
+      fail($sformatf("response header in cycle %0d, among runs of %0d beats, is not two cycles after an idle input cycle",
+                     answer.start, length));
+    else if (commit > deadline)
+      fail($sformatf("response header in cycle %0d, among runs of %0d beats, is later than two cycles after the idle input cycle %0d",
+                     answer.start, length, deadline));
+
+    // runs arriving from the commit cycle to the gap after the response are discarded
+    dropped = 0;
+    foreach (sent[i]) begin
+      if (sent[i].start >= commit && sent[i].start <= commit + 4) begin
+        dropped++;
+        if (passed[i])
+          fail($sformatf("run %h arriving in cycle %0d during the response was passed on", sent[i].beats, sent[i].start));
+      end else if (!passed[i]) begin
+        fail($sformatf("run %h sent in cycle %0d was not passed on", sent[i].beats, sent[i].start));
+      end
+    end
+    $display("a read among runs of %0d beats is answered %0d cycles after its request (%0d on an idle ring), %0d runs discarded",
+             length, answer.start - request, quiet_delay, dropped);
   endtask
 
   task automatic expect_silence(input int cycles, input string what);
