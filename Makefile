@@ -9,11 +9,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CHECK_DB ?= $(BUILD)/3_place.odb
 
 .PHONY: clock-arrivals-selftest
-.PHONY: all synth floorplan global-place place cts grt route repair feed-points images layout-image \
+.PHONY: all synth floorplan global-place place cts grt route repair slew-round feed-points images layout-image \
   scan-shift scan-shift-selftest xcheck xcheck-selftest signoff ci-flow check-floorplan \
   check-floorplan-selftest clean-flow FORCE
 
-all: repair
+all: slew-round
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -23,6 +23,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 repair: $(BUILD)/5_2_repair.odb
+slew-round: $(BUILD)/5_3_slew.odb
 
 # a stage reruns when the hash of its inputs changes; the stamp keeps its
 # date while the hash stays the same, so touching a file reruns nothing. The
@@ -104,10 +105,10 @@ define repair_round
 .PRECIOUS: $(BUILD)/$(2)_candidate_extract_%.hash
 
 $(BUILD)/$(2)_candidate.hash: $(BUILD)/$(1).odb $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef FORCE
-	$$(call stamp,flow/repair.tcl flow/routes.tcl flow/macro_hold.tcl flow/antennas.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
+	$$(call stamp,$(3) flow/routes.tcl flow/macro_hold.tcl flow/antennas.tcl flow/common.tcl flow/timing_report.tcl $$(SDC_FILE) $$(filter-out FORCE,$$^),"$$$$(openroad -version)" $(1) $(2))
 
 $(BUILD)/$(2)_candidate.odb: $(BUILD)/$(2)_candidate.hash
-	$$(call run_stage,REPAIR_FROM=$(1) REPAIR_TO=$(2)_candidate $$(OPENROAD) flow/repair.tcl,$(2)_candidate)
+	$$(call run_stage,REPAIR_FROM=$(1) REPAIR_TO=$(2)_candidate $$(OPENROAD) $(3),$(2)_candidate)
 
 $(BUILD)/$(2)_candidate_extract_%.hash: $(BUILD)/$(2)_candidate.odb FORCE
 	$$(call stamp,flow/extract.tcl flow/common.tcl $$<,"$$$$(openroad -version)" $$*)
@@ -123,7 +124,12 @@ $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef &: $(BUILD)/$(
 	@touch $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef
 endef
 
-$(eval $(call repair_round,5_route,5_2_repair))
+$(eval $(call repair_round,5_route,5_2_repair,flow/repair.tcl))
+
+# the slew misses that the round left: a repeater on a long route or a
+# stronger driver, with only those nets routed again (flow/slew_round.tcl),
+# judged as a round
+$(eval $(call repair_round,5_2_repair,5_3_slew,flow/slew_round.tcl))
 
 # pictures of the global route, drawn without a display
 images: $(BUILD)/5_1_grt.odb

@@ -11,9 +11,9 @@ SIGNAL_VIA_CHECK ?= on
 
 .PRECIOUS: $(BUILD)/6_extract_%.hash $(BUILD)/6_model_%.hash
 
-# the database that the final stage reads: the last repair round, or for
-# the ECO revision its last round
-export FINAL_FROM ?= $(BUILD)/5_2_repair.odb
+# the database that the final stage reads: the slew round, or for the ECO
+# revision its last round
+export FINAL_FROM ?= $(BUILD)/5_3_slew.odb
 
 $(BUILD)/6_final.hash: $(FINAL_FROM) FORCE
 	$(call stamp,flow/final.tcl flow/common.tcl $<,"$$(openroad -version)")
