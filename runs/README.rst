@@ -375,6 +375,31 @@ excluded.
      - 0 router violations; slew pins 126 routed, 6 after the round
        (sign-off 6, 1.081 ns); antennas 164 to 0; 0 DRC
      - 1,066,938 um2 routed
+   * - r30
+     - clean-checkout ``make -j2 signoff`` of ``d17a83c`` (ring node
+       response; new machine): routed round kept; base **SIGNOFF FAIL**
+       on one capacitance pin only (``u_bank0.u_lo/B_DOUT[24]``, 94.5 fF
+       against 64 fF); port skew 0.336 ns; ECO rounds +0.192 ns at
+       7.2 ns, ECO **SIGNOFF FAIL** on the same pin (``r30_release.rst``)
+     - global route +0.020 ns; routed +0.124 ns; round +0.143 ns;
+       sign-off +0.148 ns
+     - 0.000
+     - global route +0.044 ns (fast); routed -0.023 ns (fast); round
+       +0.090 ns (fast); sign-off +0.052 ns (fast)
+     - 0
+     - 0 router violations; slew pins 179 routed, 0 after the round;
+       antennas 121 to 0; 0 DRC
+     - 1,068,547 um2 routed
+   * - r30a
+     - the slew round of ``4179976`` (``flow/slew_round.tcl``) on r30's
+       kept round (``r30_release.rst``)
+     - +0.142 ns extracted
+     -
+     - +0.090 ns (fast)
+     -
+     - one repeater at the macro pin, 2 nets routed again, 0 router
+       violations; 0 slew, capacitance and antenna pins
+     -
    * - r29a
      - port clock trades at global routing (``flow/port_clocks.tcl``)
        on r28's tree stage, and on r29's (``r29_release.rst``)
@@ -433,7 +458,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst``, ``r28_release.rst`` and ``r29_release.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst``, ``r28_release.rst``, ``r29_release.rst`` and ``r30_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
