@@ -392,6 +392,14 @@ crossing thus ends on plain registers, and the register decode starts from
 core flops. The core then holds the read data and the error bit, and raises
 the acknowledge, which crosses back through ``hx_sync``.
 
+Once the access is complete the node waits for a cycle with no beat
+arriving. If no beat leaves in it either, the header follows at once.
+Otherwise the last beat of a run is leaving, and the node commits
+(``NODE_COMMIT``): nothing is passed from that cycle, so the next output
+cycle is idle, the header follows it, and a run that starts in the commit
+cycle is discarded with the response's own. Waiting for a cycle with no
+beat in or out would never end while runs pass one idle cycle apart.
+
 The request, address and write data registers have no reset. The request is
 cleared when the node is in reset and the core is not ready, and otherwise
 only by the protocol, so a ring reset alone lets an access in flight finish.
@@ -1110,6 +1118,20 @@ route there set a far-end slew that sizing cannot mend
   ``sg13g2_buf_8`` (``ROUTE_REPEATER``) for those loads, at the point of
   its guides nearest the route's middle that lies off the macros and their
   halo.
+
+A second routed round of the same kind moves slew misses rather than
+ending them, because every net that it changes is laid again among the
+routed wires (trial r29b: 6 pins cleared, 9 new on rerouted nets). The
+pins that the round leaves over their slew or capacitance limit are
+therefore taken by a stage of their own, judged like the round
+(``flow/slew_round.tcl``, ``5_3_slew``). A load at the end of a long route
+gets a route repeater as above, another driver the next stronger cell of
+its family, and a macro output, which cannot be sized, an
+``sg13g2_buf_8`` at its pin that drives every load. Unchanged cells are
+held, and only the nets of the new and resized cells are routed again. In
+r30 the round left ``u_bank0.u_lo/B_DOUT[24]`` driving 94.5 fF against the
+macro's 64 fF, and the stage's repeater there cleared it with 2 nets routed
+again (trial r30a, ``runs/r30_release.rst``).
 
 Hold in a routed round starts at the SRAM inputs: each input that misses
 hold by more than 0.1 ns gets delay cells on the pin alone, beside it
