@@ -397,7 +397,7 @@ arriving. If no beat leaves in it either, the header follows at once.
 Otherwise the last beat of a run is leaving, and the node commits
 (``NODE_COMMIT``): nothing is passed from that cycle, so the next output
 cycle is idle, the header follows it, and a run that starts in the commit
-cycle is discarded with the response's own. Waiting for a cycle with no
+cycle is discarded like any run that meets the response. Waiting for a cycle with no
 beat in or out would never end while runs pass one idle cycle apart.
 
 The request, address and write data registers have no reset. The request is
