@@ -197,12 +197,12 @@ in its ``views`` folder.
 
 The LEF abstract has no antenna values: it is written by OpenROAD's
 ``write_abstract_lef``, which gives the pins no gate or diffusion area (none
-in r23's ``hornet_hex.lef``, read after that run). The chip's antenna check
+in r31's ``hornet_hex.lef``). The chip's antenna check
 therefore does not see the gates behind the block's inputs or the drivers of
 its outputs. The chip should put an antenna diode (``sg13g2_antennanp``)
 beside each of the block's input pins and beside each of its own gates that a
 block output drives, before global routing. Inside the block, the router's
-antenna check and the sign-off's antenna check passed on r20b.
+antenna check and the sign-off's antenna check passed on r31.
 
 In the SDC the port delays of each interface count from the clock pin of the
 register nearest the mean clock arrival, chosen at the slow corner. The shift
@@ -213,38 +213,31 @@ The platform's extraction rules hold one process corner, the nominal one. The
 slow view scales its resistance and capacitance by 1.11, the typical view
 keeps them, and the fast view scales them by 0.89.
 
-The base revision's views are written by ``make views`` from run r20b's
-final database (``build/r20b``: r20's flow of commit ``544b780`` to detailed
-routing and the routed round of ``f0c5b32``, ``runs/r20b_closure.rst``),
+The base revision's views are written by ``make views`` from run r31's
+final database (a clean checkout of ``4179976``, ``runs/r31_release.rst``),
 which is signed off (SIGNOFF PASS). The ECO revision's are written by
-``make eco-final`` from the last ECO round on it (``build/r20b/eco``,
-``runs/eco_r20b.rst``), at 7.2 ns, also signed off (SIGNOFF PASS). The ECO
-revision's outline, pins, pin order, supply grid, clock tree and port
-budgets are the base's. Run r23, a clean-checkout build of commit
-``0ea73e3`` on another machine, routed differently from r20 and failed the
-sign-off's slew check at seven pins (``runs/r23_release.rst``), so its
-views are not hand-off views. The ECO revision's clock arrivals differ
-from the table below by at most 1 ps. Five of its registers (``u_merge.capture_data[96]`` to
-``[100]``) are ``sg13g2_sdfbbp_1`` cells with their set held inactive,
-where the base has ``sg13g2_sdfrbpq_1``.
+``make eco-final`` from the last ECO round on it, at 7.2 ns, also signed off (SIGNOFF PASS).
+The ECO revision's outline, pins, pin order, supply grid, clock tree and port
+budgets are the base's, and its clock arrivals equal the table below to
+the picosecond.
 
-.. list-table:: Clock arrival, mean over the port registers, r20b
+.. list-table:: Clock arrival, mean over the port registers, r31
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - slow (1.08 V, 125 C)
-     - 2.525 ns (spread 0.498 ns)
-     - 0.445 ns
+     - 2.262 ns (spread 0.336 ns)
+     - 0.433 ns
    * - typical (1.2 V, 25 C)
-     - 1.657 ns (spread 0.371 ns)
-     - 0.282 ns
+     - 1.466 ns (spread 0.237 ns)
+     - 0.277 ns
    * - fast (1.32 V, -40 C)
-     - 1.169 ns (spread 0.298 ns)
-     - 0.192 ns
+     - 1.029 ns (spread 0.181 ns)
+     - 0.191 ns
 
-These come from the port-skew check of r20b's sign-off run (the mean over the
+These come from the port-skew check of r31's base sign-off run (the mean over the
 registers at the ports, and the largest distance of one from it). The port budgets in the SDC count
 from these arrivals, and the Liberty views include them in every arc from
 the clock pins.
@@ -275,18 +268,10 @@ instead, since the wrapper has no such pin. ``set_max_delay`` loses
 clock's latency inside its setup arcs, where the option cannot remove it. A
 chip that bounds ``rst_n`` or ``ring_rst_n`` with ``-ignore_clock_latency``
 against the models therefore reads the reset synchronizers' clock latency,
-about 2.06 ns on ``clk`` and 0.35 ns on ``ring_clk`` at the slow corner, as
-extra slack. ``make views-check-selftest`` runs the check on the view, which
+of the order of the mean arrivals in the table above, as extra slack. ``make views-check-selftest`` runs the check on the view, which
 must pass, and on copies with one setup table or one clock-to-output table
 shifted by 0.5 ns or one port renamed, which must fail.
 
-r19's slow view was written while the data inputs still had their driving
-cell, which the wrapper then adds a second time, and it fails the check by 3
-to 23 ps at every input (``rast_ready`` the worst). A slow view written again
-from r19's final database with the present flow matches the block on all 748
-slacks of its 404 signal ports within 0.6 ps, and so does one from the ECO
-revision's. The views in ``build/r19`` and ``build/r19/eco`` have not been
-written again. Run r20's views, written by ``make views`` with the present
-flow, pass the check: 748 slacks of 404 signal ports within 0.6 ps, the
-worst at ``rast_data[14]`` setup. r20b's pass it with 748 slacks of 404
-ports, the worst difference 0.0007 ns at ``scan_out[8]`` setup.
+r31's slow view passes the check with 748 slacks of 404 signal ports, the
+worst difference 0.0005 ns at ``ring_out_data[13]`` setup. The ECO revision's passes it
+with the same figure.

@@ -390,6 +390,19 @@ excluded.
      - 0 router violations; slew pins 179 routed, 0 after the round;
        antennas 121 to 0; 0 DRC
      - 1,068,547 um2 routed
+   * - r31
+     - clean-checkout ``make -j2 signoff`` of ``4179976`` (slew round):
+       r30 repeated to the routed round byte for byte; slew round one
+       repeater at ``u_bank0.u_lo/B_DOUT[24]``; base **SIGNOFF PASS**;
+       ECO rounds +0.191 ns at 7.2 ns, ECO **SIGNOFF PASS**
+       (``r31_release.rst``)
+     - global route +0.020 ns; slew round +0.142 ns; sign-off +0.148 ns
+       (ECO +0.196 ns at 7.2 ns)
+     - 0.000
+     - sign-off +0.052 ns (fast)
+     - 0
+     - 0 router violations; 0 slew, capacitance and antenna pins; 0 DRC
+     - 1,068,576 um2 routed
    * - r30a
      - the slew round of ``4179976`` (``flow/slew_round.tcl``) on r30's
        kept round (``r30_release.rst``)
@@ -458,7 +471,7 @@ Records: ``r01_floorplan.rst`` (outline, channels and power grid),
 route), ``r19_closure.rst``, ``eco_r1.rst``, ``r20_placement.rst`` and
 ``r20_closure.rst``, ``r21_placement.rst``, ``r20b_closure.rst``,
 ``eco_r20b.rst``, ``r22_release.rst``, ``r23_release.rst``,
-``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst``, ``r28_release.rst``, ``r29_release.rst`` and ``r30_release.rst``. r18 has no record: its database was not
+``r24_routes.rst``, ``r25_release.rst``, ``r26_release.rst``, ``r27a_clock_layers.rst``, ``r27_release.rst``, ``r27c_clock_sides.rst``, ``r28_release.rst``, ``r29_release.rst``, ``r30_release.rst`` and ``r31_release.rst``. r18 has no record: its database was not
 extracted, and its sizing-only routed round became part of the flow of
 r19. ``r10_placement.png`` and
 ``r10_congestion.png`` are of r10, ``r07_placement.png`` and
@@ -468,5 +481,5 @@ r19. ``r10_placement.png`` and
 routing, and ``r19_layout.png`` is its routed layout; the same for r20.
 ``r21_congestion.png`` is r21's congestion after global routing, and
 ``r20b_layout.png`` the routed layout of r20b's final database,
-``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round), ``r28_layout.png`` that of r28's final database and ``r29_layout.png`` that of r29's. ``signoff.csv`` holds the figures of
-whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` and ``hornet_hex_eco`` rows are r29's.
+``r23_layout.png`` that of r23's, ``r26_layout.png`` that of r26's, ``r27b_layout.png`` that of trial r27b's final database (r27's detailed route with r27b's round), ``r28_layout.png`` that of r28's final database, ``r29_layout.png`` that of r29's and ``r31_layout.png`` that of r31's. ``signoff.csv`` holds the figures of
+whole sign-off runs, written by ``signoff run --record``: the ``hornet_hex`` and ``hornet_hex_eco`` rows are r31's.
