@@ -129,6 +129,20 @@ instances changed. The ECO revision's slow view passes the views check
 
 The whole run took 1 h 41 min.
 
+Release bars
+------------
+
+``signoff run signoff/hornet_hex.toml -D build=build/flow --release -j 6``
+and ``signoff run signoff/hornet_hex_eco.toml -D build=build/flow/eco -D
+base=build/flow --release -j 6`` in r31's clone, each with an ``--out`` of
+its own, after the run::
+
+  SIGNOFF PASS hornet_hex: 31 passed; not applicable: frozen, levels, faults
+  SIGNOFF PASS hornet_hex_eco: 32 passed; not applicable: levels, faults
+
+``record`` compared the figures with the rows that the run had written to
+``runs/signoff.csv``.
+
 Extra rule decks
 ----------------
 

@@ -10,7 +10,7 @@ The specification is [doc/interface.rst](doc/interface.rst) (ports, records, wal
 
 There are two revisions from the same RTL. The base revision closes at 7.5 ns. The ECO revision takes the base revision's routed database to 7.2 ns by timing ECO rounds (`make eco`), with macros, pins, power grid and clock tree frozen and at most 2% of instances added or moved. The RTL is frozen at commit `d17a83c`, whose ring node answers an access while other runs pass one idle cycle apart. The outline is frozen with it: core 2353.92 x 1568.70 um from 52% utilization and a 3:2 aspect, and a die of 2376.00 x 1583.82 um (3,763,156 um2, aspect 1.5002) with margins of whole sites and rows (`doc/plan.rst`, Floorplan).
 
-Both revisions are signed off from a clean checkout. Run r31 is `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` on a clean clone of commit `4179976` (`runs/r31_release.rst`, 1 h 50 min). The base revision's sign-off gave **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record not applicable), and the ECO revision's gave **SIGNOFF PASS** too (31 checks passed; levels, faults and record not applicable). Release 1.0 is tagged `v1.0` on the commit that records it.
+Both revisions are signed off from a clean checkout. Run r31 is `make -j2 signoff SIGNOFF_ARGS="-j 7 --record"` on a clean clone of commit `4179976` (`runs/r31_release.rst`, 1 h 41 min). The base revision's sign-off gave **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record not applicable), and the ECO revision's gave **SIGNOFF PASS** too (31 checks passed; levels, faults and record not applicable). The release bars (`signoff run --release` on r31's databases) pass for both revisions too, and release 1.0 is tagged `v1.0`.
 
 ## Targets and results
 
@@ -57,7 +57,6 @@ Open:
 - The four-state reset simulation runs on netlists only, because Icarus 13 cannot build the RTL (`doc/verification.rst`).
 - The test of a response among other runs has known gaps (`doc/verification.rst`, Register checks).
 - 8,888 ties that drive nets with generated names keep generated names. No variation in them was seen, but synthesis is shown to repeat only by the runs so far (`runs/r29_release.rst`).
-- The macros' clock arrives about 1.1 ns after the registers' at the slow corner, through the delay buffers that the tree builder adds to balance the macro tree. It causes the SRAM inputs' hold needs and limits the SRAM read paths at 7.2 ns.
 - A clock tree brought into each channel between the banks along the corridors (west strip, column gap, east strip) remains a proposal. Port skew passes at 0.336 ns without it.
 
 Earlier runs, r01 to r30, are in `runs/README.rst` with their records. r20b, of the RTL before `d17a83c`, was the first signed-off base revision, and its ECO rounds the first signed-off ECO revision (`runs/r20b_closure.rst`, `runs/eco_r20b.rst`).
