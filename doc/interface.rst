@@ -694,7 +694,7 @@ this node that arrives before the node has sent the response to its previous
 request is discarded. The node sends its response once the access is complete
 and no run is being passed on. Its header follows at least one idle output
 cycle and leaves at most two cycles after the last beat of the run being
-passed on. A run whose first beat arrives in the cycle before the header
+passed on has left. A run whose first beat arrives in the cycle before the header
 leaves, or while the response is sent, is discarded whole.
 
 Registers
