@@ -153,8 +153,37 @@ At 18:05 four of the six extra decks had ended and ``extra0`` and
 ``extra4`` were still running, as in r15, where they had not ended after
 135 minutes.
 
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck with diodes given no relaxed limit and a net counted
+as protected only by a diode of more than 0.16 um2 (the recipe of r29's
+record), run by hand with KLayout on r31's ``6_final.gds`` (13 min), found
+three nets, each with two gate markers, over the cumulative limit of
+Ant.b (200):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate marker (um)
+     - Cumulative ratio
+     - Largest layer ratio
+   * - (428.2, 1161.1), (428.2, 1162.9)
+     - 200.22 (Metal1 to Metal3)
+     - Metal3 196.5
+   * - (1248.2, 866.3), (1248.4, 868.1)
+     - 200.38 (Metal1 to Metal3)
+     - Metal3 176.1
+   * - (1576.3, 1041.9), (1576.0, 1040.2)
+     - 200.81 (Metal1 to Metal4)
+     - Metal4 139.2
+
+The sign-off's antenna check and the kit's own deck pass on the same GDS.
+The sign-off tool's notes on this stricter deck allow ratios up to 220
+to stand; these are within 0.5% of 200. r29's GDS had none. The nets
+were not traced to their names.
+
 Not run
 -------
 
-The stricter antenna deck was not run on r31's GDS. The kit's density
-rules were not run.
+The kit's density rules were not run.
