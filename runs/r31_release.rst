@@ -148,10 +148,27 @@ Extra rule decks
 
 ``signoff run signoff/hornet_hex.toml --only drc -j 4`` with
 ``extra_rules = true`` in a scratch clone's configuration, on r30's GDS
-(r31's differs by one repeater and two nets), was started at 16:37 UTC.
-At 18:05 four of the six extra decks had ended and ``extra0`` and
-``extra4`` were still running, as in r15, where they had not ended after
-135 minutes.
+(r31's differs by one repeater and two nets), was started at 16:37 UTC
+and stopped at 19:04 UTC, so it gave no verdict. The kit's decks as the sign-off splits them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Time
+     - Markers
+   * - main rules (front end, back end, wells)
+     - as in every run
+     - 0
+   * - ``extra0`` (181 rules)
+     - 5,849 s
+     - 0
+   * - ``extra1``, ``extra2``, ``extra3``, ``extra5``
+     - 778, 672, 613 and 337 s
+     - 0
+   * - ``extra4`` (latch-up LU.c and LU.c1)
+     - not ended after 2 h 27 min, stopped
+     - none written
 
 Stricter antenna deck
 ---------------------
