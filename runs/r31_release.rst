@@ -167,7 +167,7 @@ and stopped at 19:04 UTC, so it gave no verdict. The kit's decks as the sign-off
      - 778, 672, 613 and 337 s
      - 0
    * - ``extra4`` (latch-up LU.c and LU.c1)
-     - not ended after 2 h 27 min, stopped
+     - not ended after 2 h 19 min, stopped
      - none written
 
 Stricter antenna deck

@@ -50,7 +50,7 @@ How r31 got there (`runs/r31_release.rst`, `runs/r30_release.rst`):
 
 Open:
 
-- DRC runs the kit's main decks only in `make signoff`. The extra (maximum) rule decks are left out (`[decks] extra_rules = false`), as a release run leaves them out above 10,000 cells. They run flat on one thread each. A by-hand run of them on r30's GDS, which differs from r31's by one repeater and two nets (`signoff run --only drc` with `extra_rules = true` in a scratch copy of the configuration), found no marker in five of the six, and the sixth, `extra4` with the latch-up rules LU.c and LU.c1, had not ended after 2 h 27 min and was stopped (`runs/r31_release.rst`). The kit's density rules are not run (`[decks] density` is not set), and the layout has no metal fill. A stricter copy of the kit's antenna deck, run by hand on r31's GDS, finds three nets at cumulative ratios of 200.22 to 200.81 against 200, which that deck's notes allow to stand up to 220 (`runs/r31_release.rst`).
+- DRC runs the kit's main decks only in `make signoff`. The extra (maximum) rule decks are left out (`[decks] extra_rules = false`), as a release run leaves them out above 10,000 cells. They run flat on one thread each. A by-hand run of them on r30's GDS, which differs from r31's by one repeater and two nets (`signoff run --only drc` with `extra_rules = true` in a scratch copy of the configuration), found no marker in five of the six, and the sixth, `extra4` with the latch-up rules LU.c and LU.c1, had not ended after 2 h 19 min and was stopped (`runs/r31_release.rst`). The kit's density rules are not run (`[decks] density` is not set), and the layout has no metal fill. A stricter copy of the kit's antenna deck, run by hand on r31's GDS, finds three nets at cumulative ratios of 200.22 to 200.81 against 200, which that deck's notes allow to stand up to 220 (`runs/r31_release.rst`).
 - The block has about twice the specification's 32,000 placed cells (65,054). Logic and flops alone are 43,007 at `BANDS` = 8, the lowest accepted value, and about 8,900 ties hold the reset pins of flops without a reset and the macros' unused inputs. Sharing one tie among up to eight pins would remove about 7,900 cells, which is area recovery for a later revision (`doc/plan.rst`, Size).
 - The LEF abstract has no antenna values, so the chip's antenna check needs diodes at the block's pins (`doc/integration.rst`).
 - The Liberty views' port timing holds `set_max_delay -ignore_clock_latency` only without that option, so a chip that bounds `rst_n` or `ring_rst_n` with it against the views reads the reset synchronizers' clock latency as extra slack (`doc/integration.rst`).
