@@ -195,7 +195,8 @@ Ant.b (200):
      - 200.81 (Metal1 to Metal4)
      - Metal4 139.2
 
-The sign-off's antenna check and the kit's own deck pass on the same GDS.
+The sign-off's antenna check passed on r31's database; the kit's own
+antenna deck was not run on this GDS by hand.
 The sign-off tool's notes on this stricter deck allow ratios up to 220
 to stand; these are within 0.5% of 200. r29's GDS had none. The nets
 were not traced to their names.
