@@ -691,11 +691,11 @@ ignored.
 
 The ring's controller keeps one request outstanding at a time. A request for
 this node that arrives before the node has sent the response to its previous
-request is discarded. The node sends its response once the access is complete
-and no run is being passed on. Its header follows at least one idle output
-cycle and leaves at most two cycles after the last beat of the run being
-passed on has left. A run whose first beat arrives in the cycle before the header
-leaves, or while the response is sent, is discarded whole.
+request is discarded. Once the access is complete, the node sends its
+response after the first cycle in which no beat arrives. Its header follows
+at least one idle output cycle and leaves at most two cycles after that cycle.
+A run whose first beat arrives in the cycle before the header leaves, or while
+the response is sent, is discarded whole.
 
 Registers
 ~~~~~~~~~
@@ -777,9 +777,9 @@ outstanding at the reset are not expected back (see `AXI4 read port`_).
 After release the core ignores ring requests for 16 cycles, and then tells
 the ring node that it is ready. The ring node answers each request whose third beat arrives while the
 core is in reset, or before the node has seen the core ready, with an error
-response, and does not pass it to the core. When no run is being passed on,
-the error response's header leaves three ``ring_clk`` cycles after the
-request's third beat arrives.
+response, and does not pass it to the core. When no beat arrives in the two
+cycles after the request's third beat, the error response's header leaves
+three ``ring_clk`` cycles after that beat.
 
 A request that the node had already passed to the core when ``rst_n``
 asserted ends with an error response, or, if the core had acknowledged it

@@ -42,11 +42,7 @@ Figures come from r31. Sign-off timing is OpenSTA's in the sign-off tool, on its
 
 Closed: the specification and interface (`doc/`), the reference model and its cases, the RTL of every unit with all ten SRAM macros at full size, the self-checking testbench (eleven runs, coverage and mutant bars met), the constraints of both modes, and a flow that takes the design from RTL through scan stitching, placement, the clock tree, global and detailed routing, a judged repair round on the routed database and a judged slew round after it, to the final database, the GDS and the hand-off views of both revisions, with the project's own checks in `make signoff`. Both revisions of r31 are signed off (SIGNOFF PASS), and the project's own floorplan check, scan shift, four-state reset simulation and view check pass on r31's databases. `signoff/pending` is empty.
 
-How r31 got there (`runs/r31_release.rst`, `runs/r30_release.rst`):
-
-- The ring node used to wait for a cycle with no beat arriving and none leaving before it sent a response, which never came while other runs passed one idle cycle apart. Since `d17a83c` such a cycle with a beat leaving commits the node, and the response starts at most two cycles after the run being passed on. `+test=ring` checks it with runs of one, three and five beats (`b956c7e`); against the earlier node the run fails (each read answered 125 cycles late).
-- r30, the clean run of `d17a83c`, failed both sign-offs on one pin alone: `u_bank0.u_lo/B_DOUT[24]` drove 94.5 fF against the macro's 64 fF, which the routed round's `repair_design` cannot size. Since `4179976` a slew round after the routed round gives such a macro output a repeater at its pin, a long route a repeater at its middle and another driver a stronger cell, and routes only those nets again (`flow/slew_round.tcl`). In r31 it added one repeater and routed 2 nets again.
-- r31 repeated r30 through the routed round byte for byte (the same netlist, `221cb840920b...`, and the same global and detailed routes), so the flow repeats at its pinned thread counts on this machine.
+The RTL is frozen at `d17a83c` and the flow at `4179976`. r31, a clean checkout of `4179976`, signed off both revisions (SIGNOFF PASS, 30 and 31 checks, and `signoff run --release` on its databases, 31 and 32 checks); its figures are in `runs/r31_release.rst` and `runs/signoff.csv`, and the test of the ring node's response among other runs is `+test=ring` (`doc/verification.rst`, Register checks).
 
 Open:
 
